@@ -1,0 +1,21 @@
+// Single-port SRAM of 256x128, one access a cycle; read data follows the edge
+module sram_256x128 (
+    input  wire         clk,
+    input  wire [7:0]   addr,
+    input  wire         we,
+    input  wire [127:0] wdata,
+    output wire [127:0] rdata
+);
+
+    // Chip enable is tied high: the macro is clocked every cycle anyway, and a
+    // low enable would make the model return unknown data.
+    fakeram_256x128 u_macro (
+        .clk     (clk),
+        .ce_in   (1'b1),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
