@@ -1,0 +1,113 @@
+Integration notes
+=================
+
+The chip carries two copies of Betanzos-IBO, one for each exchange connection.
+Both are the same hard block with six lanes, built from one set of views. Each
+copy takes market updates, own orders and acknowledges on its west edge, sends
+implied records to its trigger logic on the east edge and joins the register
+ring on the north edge. Clock, reset and scan pins are on the south edge except
+``clk_ring`` and ``rst_ring_n``, which are on the north edge.
+
+Register ring
+-------------
+
+The two copies are nodes on the chip's register ring, ``ring_out_*`` of one
+node driving ``ring_in_*`` of the next. A frame is addressed by its hop count,
+which each node passes on less one, and the node that receives a count of 0
+acts on it. The host therefore addresses a copy by the number of nodes between
+its output and that copy, and the copies need no address pins. If the first
+copy follows the host directly and the second follows it, their frames carry
+hop counts 0 and 1. Each node delays the ring by one ``clk_ring`` cycle. The
+frame format and the commands are in the interface specification, section The
+register ring.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1.35 GHz and ``clk_ring`` at 200 MHz, asynchronous to
+each other. Both resets are asynchronous and active low, and each copy has its
+own pair. A clock must run while its reset is low, and a reset is held low for
+at least four cycles of its clock.
+
+=================  ============================================================
+reset alone        effect
+=================  ============================================================
+``rst_core_n``     Every core table is cleared, the fan-out table included, and
+                   no core port takes a transfer until the clearing ends. The
+                   ring node keeps running.
+``rst_ring_n``     The ring node returns to idle. The core keeps its tables and
+                   traffic.
+=================  ============================================================
+
+The exact behaviour, with the edges at which the readies fall and rise, is in
+the interface specification, sections Core reset alone and Ring reset alone.
+
+After a core reset the host must load the fan-out table again over the ring.
+Until a leg's entry is loaded, updates of that leg produce no records in that
+lane. The ring commands return as not taken until the core is live, so the host
+resends each one until it is taken. A full table is 256 legs of six entries, or
+1,536 fan-out writes. Each takes about ten ``clk_ring`` cycles of handshake, so
+a reload takes about 0.1 ms a copy (an estimate, not measured). The sweep also
+empties the market and own books and the lanes' last sent ladders. The trigger
+logic should therefore drop its implied levels for the copy when it resets the
+core, because a level that was set before the reset and is empty after it is
+not sent again.
+
+Port budgets
+------------
+
+Every port is registered inside the block. The outside budget is the part of
+the clock period that the chip's own path to or from the pin may take, counted
+from the clock at the block's port registers. A ready has the same budget as
+the data that it answers, because its wire runs the same distance.
+
+=====================  =====  ========  ==============================
+interface              edge   clock     outside, in and out
+=====================  =====  ========  ==============================
+``md_*``               west   clk_core  300 ps
+``oe_*``               west   clk_core  330 ps
+``ack_*``              west   clk_core  400 ps
+``imp_*``              east   clk_core  300 ps
+``ring_*``             north  clk_ring  2.0 ns
+``scan_*`` (shift)     south  100 MHz   3.0 ns
+=====================  =====  ========  ==============================
+
+Each input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and each output
+with a 4 fF load. ``scan_en`` must be 0 in functional mode. Each copy has 16
+scan chains, and their lengths are in the plan, section Measured figures. Bit 0
+of the control register opens every clock gate for the power virus and must be
+left at 0 in normal operation.
+
+Power feed
+----------
+
+The block is fed from bumps on a 50 um grid at x = 25 + 50i and y = 25 + 50j um
+from its lower left corner, VDD where i + j is even and VSS where it is odd.
+Each bump lands on a 16 um square of the block's M9 straps of its rail. Signals
+use M1 to M7, and M8 and M9 hold a dense supply mesh, so chip wires cannot cross
+the block.
+
+IR drop adds up through the levels, so the chip's budget is shared. The block
+takes the specification's limits, 3% at the worst node at 1.25 times the
+power-virus power and 2.2% averaged over any 25 x 25 um window, counted from the
+bump landings down to the cell rails. The drop from the supply to each landing
+(package, bump and anything above M9) belongs to the chip and must fit in what
+the chip's own limit leaves after the block's share. How the block meets its
+share is in the plan, section Power grid and IR drop.
+
+Hand-off views
+--------------
+
+The Makefile is planned to build these views from the routed database. None has
+been built yet.
+
+=========  ==================================================================
+view       content
+=========  ==================================================================
+GDS        the block's layout, with the macros merged in
+LEF        outline, pins and obstructions on M1 to M9
+Liberty    timing of the ports at the SS and FF corners
+netlist    Verilog of the routed block, with the scan chains stitched
+SPEF       parasitics of the routed block
+SDC        the block's constraints in the ``func`` and ``shift`` modes
+=========  ==================================================================

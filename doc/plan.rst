@@ -1,0 +1,424 @@
+Betanzos-IBO plan
+=================
+
+Betanzos-IBO keeps the market book of 256 futures legs, takes our own resting
+and in-flight orders out of it, and computes the top two implied levels of
+one-to-one spreads in parallel lanes. Each lane sends a 144-bit record to the
+trigger logic whenever one of its 64 spreads changes. The ports are stated in
+the interface specification, and this plan states the inside. The block is one
+flat level, ``betanzos``, and figures are for the default ``LANES`` of six.
+
+Data flows from west to east. Market updates, own orders and acknowledges enter
+on the west edge through two-entry skid buffers. Own orders and acknowledges
+then pass the tag unit, which reads the journal by tag. The arbiter issues one
+event every two cycles into the overlay, where the market, resting and
+in-flight books, the journal and the fan-out table live in eight macros. The
+overlay computes the new shadow ladder of the event's leg and side and
+broadcasts it east to every lane. Each lane writes it into its shadow copy,
+reads the other leg of its spread, merges the two ladders and compares the
+result with the bank of ladders that it last sent. A changed result is queued
+in the lane's output FIFO beside the east edge. The register ring enters on the
+north edge and reaches the core through a single clock crossing.
+
+Pipeline
+--------
+
+We count rising edges of ``clk_core`` from the edge that loads an event into its
+input register (edge 0). A free-running phase bit, cleared by the reset, lets
+the arbiter load the issue register only on every second edge. With an issue
+at edge 1, macros are read on the even edges (the read phase) and the resting
+and in-flight books, journal, fan-out table and banks are written on the odd
+ones. The market book and the shadow copies are written on the read phase, into
+a macro that the event does not read, so a single-port macro sees one access an
+edge. The table follows a market update that arrives on the issue phase.
+
+=====  ===========  ========================================================================
+edge   unit         what loads
+=====  ===========  ========================================================================
+0      skid buffer  The port's input register. Each ready is a register.
+(tag)  tag unit     Own orders and acknowledges, oldest first. Tag check, journal read at the
+                    tag on a read-phase edge, entry registered, verdict in the output register.
+1      arbiter      Issue register with kind, leg, side, ladder, price, quantity, tag, tracked
+                    flag, fan-out lane and entry, event number, ``fwd_book``, ``fwd_fanout``.
+2      overlay      Market book of the side written (market update) or read. Resting,
+                    in-flight and fan-out table read at the leg.
+3      overlay      Read data registered, book words and fan-out row forwarded where flagged.
+4      overlay      New resting and in-flight words, shadow ladder, new fan-out row, journal
+                    word, untracked pulse, fan-out read result.
+5      overlay      Resting, in-flight, journal and fan-out table written. Each lane's
+                    broadcast register loads valid, leg, side, shadow ladder, the lane's entry
+                    and the event number.
+6      lane         Shadow copy of the side written at the leg, the other side's copy read at
+                    the other leg.
+7      lane         Other leg's ladder registered.
+8      lane         Move registers beside the bank (two ladders, spread, implied side), bank
+                    read at the spread.
+9      lane         Bank word registered, first merge stage.
+10     lane         Merged ladder and saturation flag registered, bank word carried.
+11     lane         Compare with the bank's half for the implied side, bank written back if
+                    different, record into the output register if the FIFO is empty and the
+                    register free, else into the FIFO.
+=====  ===========  ========================================================================
+
+The issue register carries a 3-bit kind: 0 none, 1 market update, 2 own order,
+3 acknowledge, 4 reject, 5 fan-out write, 6 fan-out read. Every issued event
+takes the next event number, and a dropped one takes none.
+
+Own orders and acknowledges pass the tag unit in the order in which their ports
+accepted them. A small FIFO of port identifiers keeps that order, and when both
+ports accept on one edge the acknowledge goes first. The tag unit reads the
+journal for each, so an acknowledge reaches the arbiter with the leg, side,
+price, quantity and tracked flag of its order. An acknowledge or reject whose
+tag is free is dropped and counted in ``ack_dropped``. An own order whose tag is
+in use is dropped and counted in ``order_dropped``. An old acknowledge
+therefore cannot act on a new order of the same tag, because it either passes
+first and frees the tag, or the new order finds the tag in use and is dropped.
+
+The arbiter takes the market buffer, the tag unit and a waiting ring command in
+round-robin order. A waiting ring command gets a slot within 16 cycles even at
+full rate. A lane computes only when its fan-out entry for the leg is valid, but
+it writes its shadow copy for every broadcast event. The entry's role bit picks
+the two ladders of the merge, and the implied price is X minus Y in 33 bits,
+saturated to the signed 32-bit range.
+
+=================  ============  =====================  =====================
+role of the leg    implied side  ladder X               ladder Y
+=================  ============  =====================  =====================
+buy (bit 14 = 0)   S             broadcast ladder       other leg, side not S
+sell (bit 14 = 1)  not S         other leg, side not S  broadcast ladder
+=================  ============  =====================  =====================
+
+Hazards and forwarding
+----------------------
+
+The hazard unit compares the issuing event with the one issued in the previous
+slot, two cycles earlier. The compare takes one cycle and is not pipelined,
+because the issue register needs its result at the issue edge. It sets two
+flags.
+
+* ``fwd_book`` is set when the previous event read the books and has the same
+  leg and side. It writes its new own-book words at its edge 5, our edge 3,
+  after our read at edge 2, so at edge 3 we take its edge-4 words instead.
+* ``fwd_fanout`` is set when the previous event was a fan-out write of the same
+  leg, and we take its new row in the same way.
+
+The market book and the shadow copies need no forwarding, because the next
+event reads them two cycles after the write (edges 2 and 6).
+
+Inside a lane the bank is read at edge 8 and written at edge 11, so the event
+behind reads one cycle before the event ahead writes. The lane keeps its last
+bank write (spread and whole word, cleared by the reset) and uses it in place
+of the read word at edge 11 when the spread matches. One event deep is enough,
+since the event two slots behind reads after that write. For example, an update
+of the buy leg's bid and then of the sell leg's ask of one spread both change
+the implied bid, and the second compares with the first one's result. Every
+bank write is the whole 256-bit word, because the macros have no write mask.
+
+Tags are checked in the tag unit before the journal lookup. The lookup waits
+while any own order, acknowledge or reject of the same tag sits between its
+lookup and its journal write, that is in the tag unit's output register, the
+issue register or overlay edges 2 to 4. For example, an own order on tag 9
+that issues at edge t writes the journal at t + 4, and an acknowledge of tag 9
+right behind it reads the journal at t + 5, the next read-phase edge.
+
+A fan-out write travels the pipeline as an event, is forwarded by leg, and
+sends no record. It leaves the lane's bank as it is, so the bank holds what the
+trigger logic last received. If a spread is loaded again and its next result is
+empty, the lane still sends that empty result.
+
+The tag protocol and this pipeline are to be model-checked with ``make model``.
+
+Memories
+--------
+
+The 26 macros sit behind wrapper modules with chip enable tied high. Read data
+is valid after the edge that took the address and is registered at the next
+edge. The kit has no model of ``fakeram7_64x256``, so the testbench uses ours.
+
+==============  ===============  =====  ===========================================================  ====  =====
+group           macro            count  word                                                         read  write
+==============  ===============  =====  ===========================================================  ====  =====
+market book     fakeram_256x128  2      ladder of the leg                                            2     2
+resting book    fakeram_256x128  2      slot 0 price [31:0] and quantity [63:32], slot 1 price       2     5
+                                        [95:64] and quantity [127:96]
+in-flight book  fakeram_256x128  2      as the resting book, with the same slot prices               2     5
+journal         fakeram_256x64   1      price [31:0], quantity [47:32], leg [55:48], side [56],      tag   5
+                                        tracked [57], in use [58]
+fan-out table   fakeram_256x128  1      lane k's 16-bit entry at [16k+15:16k]                        2     5
+shadow copies   fakeram_256x128  12     shadow ladder of the leg, a bid and an ask copy a lane       6     6
+banks           fakeram7_64x256  6      last sent implied bid [127:0] and ask [255:128] of a spread  8     11
+==============  ===============  =====  ===========================================================  ====  =====
+
+That is 8 + 3 x ``LANES`` macros. The read and write columns give the edges of
+the pipeline table.
+
+Clocks, resets and modes
+------------------------
+
+============  ========  =====  ============================================
+clock         func      shift  notes
+============  ========  =====  ============================================
+``clk_core``  740.7 ps  10 ns  setup uncertainty 25 ps, hold 8 ps
+``clk_ring``  5.0 ns    10 ns  asynchronous to ``clk_core``, same uncertainty
+============  ========  =====  ============================================
+
+The modes are ``func`` and ``shift``, and setup and hold are met in both at SS
+(0.63 V, 100 C) and FF. Each reset pin is asynchronous and enters
+``reset_sync`` in its own domain. Its first two flops synchronize the reset and
+give ``port_rst``, and a third flop gives ``logic_rst`` one cycle later.
+``port_rst`` clears the handshake outputs (``md_ready``, ``oe_ready``,
+``ack_ready``, ``imp_valid`` and ``ring_out_valid``), and ``logic_rst`` clears
+the rest. The handshake outputs are ordinary flops with a synchronous clear, so
+they change only on clock edges and are in the scan chains. A transfer that
+completes at the edge where a ready falls is cleared with the pipeline at the
+next edge. No flop in the block has an asynchronous reset.
+
+After ``logic_rst`` falls, the sweep holds ``sweep_busy`` for 256 cycles and
+writes zeros into each macro at ``sweep_addr`` (the banks at its low six bits).
+The register ``core_live`` is high when neither is active, and the readies rise
+only while it is high. From the rising reset pin that takes two edges to
+``port_rst``, one to ``logic_rst``, 256 for the sweep and two to ``core_live``
+and the readies, 261 edges, or 262 when the synchronizer needs one more. What
+each reset alone does at the ports is stated in the interface specification,
+section Resets.
+
+The ring node and the core meet at one crossing, in ``ring_node`` and
+``ring_core_if``.
+
+=========================  ============  =============================================
+signal                     direction     received by
+=========================  ============  =============================================
+``ring_req``               ring to core  two-flop synchronizer
+held command (36 bits)     ring to core  copy register, on the synchronized request
+``ring_ack``               core to ring  two-flop synchronizer
+``ring_result`` (16 bits)  core to ring  capture register, on the synchronized
+                                         acknowledge
+``core_live_out``          core to ring  two-flop synchronizer
+=========================  ============  =============================================
+
+The held command is ``ring_cmd``, ``ring_arg0``, ``ring_arg1`` and
+``ring_data``. The node loads it and raises the request. When the synchronized
+request rises while the core is live, the core copies the command into a
+``clk_core`` register at once and works only from the copy. It carries the
+command out (control write and status read at once, a fan-out write when
+issued, a fan-out read when its result returns at edge 4) and raises the
+acknowledge with the result. The node captures the result on the synchronized
+acknowledge and drops the request, and the core then drops the acknowledge.
+Each side returns its half to idle while either side is in reset, and the node
+drops an outstanding command when the synchronized ``core_live_out`` falls.
+
+The copy matters for a ring reset. The held register and the request change
+only on ``clk_ring`` edges, 5 ns apart, and the core copies within four
+``clk_core`` cycles (3.0 ns) of the request rising, so a ring reset cannot
+change the command while the core reads it. The core completes a command that
+it has copied. Each crossing path has a ``set_max_delay`` of one ``clk_core``
+period (740.7 ps) and no hold check, so data settles at least a core period
+before the synchronized request or acknowledge takes it.
+
+Clock gating
+------------
+
+Clock gates enable each stage of the core and of each lane only when an event
+uses it. Each is the kit's integrated clock gate behind the ``clock_gate``
+wrapper, with ``scan_en`` as its test enable. The wrapper opens the gate when
+its enable, the domain's ``logic_rst``, ``sweep_busy`` or the force-open bit is
+high. The reset and the sweep must open the gates, because registers reset
+synchronously and no event opens a gate during them. Force-open is bit 0 of the
+control register. It lets the power virus open all gates without ``scan_en``,
+which would also put the scan flops into shift.
+
+SRAM clocks are never gated. The kit views charge 1.345 pJ on each clock edge,
+rising and falling, which is 3.63 mW at 1.35 GHz. With the view's 0.13 mW
+leakage a macro draws about 3.76 mW whenever its clock runs. That is at or above
+the specification's estimate for each macro (3.5 mW for a 256x128 or 64x256,
+2.0 mW for the 256x64), so the IR runs need no macro power added by hand. A
+gated macro clock would run at most every second cycle and give about 1.95 mW,
+below the estimate. The IR script checks on the sign-off run that each macro's
+power is at least its estimate. Macro clock pins are balanced with the register
+tree.
+
+Scan
+----
+
+Every flop is a scan flop, the handshake outputs and synchronizers included.
+Of the 16 chains, 15 hold the ``clk_core`` flops and are balanced within 10% of
+each other. One holds the ring node's ``clk_ring`` flops, and its length is
+stated on its own, because a few hundred flops cannot be balanced against the
+core chains. No chain crosses a clock, and no lockup latch is needed. The chains
+are stitched by location after the first global placement.
+
+The lengths are planned from about 21,000 flops in all, until synthesis counts
+them. We expect about 200 in the ``clk_ring`` chain, which leaves about 20,800
+for 15 chains of about 1,390, the longest at most 1.1 times the shortest.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as high, with data flowing west to
+east. The 256x128 macros (16.72 x 84 um, pins on one long edge) stand upright in
+ten columns of two, a north row and a south row with a horizontal channel
+between them. Bid macros are in the north row and ask macros in the south row,
+so a shadow write of one side runs along one row. The kit's views put the pins
+on the west edge, so an R0 column faces west and an MY column faces east.
+Columns stand in back-to-back pairs (R0 then MY), and each vertical channel
+serves the pins of two columns.
+
+======  ======================  ======================  ======  ========================
+column  north row               south row               orient  pins face
+======  ======================  ======================  ======  ========================
+1       market bid              market ask              R0      west channel
+2       resting bid             resting ask             MY      shadow channel
+3       in-flight bid           in-flight ask           R0      shadow channel
+4       fan-out table           journal                 MY      ring channel
+5       lane 0 shadow bid       lane 0 shadow ask       R0      ring channel
+6, 7    lanes 1, 2 shadow bid   lanes 1, 2 shadow ask   MY, R0  channel of lanes 1 and 2
+8, 9    lanes 3, 4 shadow bid   lanes 3, 4 shadow ask   MY, R0  channel of lanes 3 and 4
+10      lane 5 shadow bid       lane 5 shadow ask       MY      east region
+======  ======================  ======================  ======  ========================
+
+The journal (16.72 x 42 um) stands at the north end of its row, against the
+horizontal channel. The input registers, tag unit, arbiter and hazard unit fill
+the west channel, and the shadow calculation fills the shadow channel. The ring
+node sits at the north end of the ring channel, beside the fan-out table. A
+lane's broadcast and shadow read registers sit in the channel that its shadow
+copies face. The six banks (33.25 x 46.8 um) stand in two columns of three in
+the east region, R0 with their pins to the west, with the merge logic west of
+each column and the FIFOs and output registers east of them, beside the pins.
+About 60% of the lanes' cell area sits there, and the region's width is sized
+from the measured cell area. Channels are wide enough for rows with taps (about
+14 um) or are blocked.
+
+=====  ==========================================================  ====
+edge   ports                                                       pins
+=====  ==========================================================  ====
+west   ``md_*``, ``oe_*``, ``ack_*``                               262
+east   ``imp_*``, each lane level with its output registers        876
+north  ``ring_*``, ``clk_ring``, ``rst_ring_n``                    20
+south  ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in``,     35
+       ``scan_out``
+=====  ==========================================================  ====
+
+Signals route on M1 to M7, and M8 and M9 carry only the grid. Utilization is
+cell area over the core area less macros and their keep-outs, and starts at 66%.
+The die follows from the plan's estimate of 13,000 to 14,000 um2 of cells.
+
+==============================================  ==================
+item                                            area (um2)
+==============================================  ==================
+19 macros 256x128 (16.72 x 84 um)               26,685
+1 macro 256x64 (16.72 x 42 um)                  702
+6 macros 64x256 (33.25 x 46.8 um)               9,337
+cells at 66% (13,000 to 14,000 um2 / 0.66)      19,700 to 21,200
+total                                           56,400 to 57,900
+==============================================  ==================
+
+At 1.5:1 the height is the square root of the area over 1.5, 194 to 197 um,
+which gives a die of roughly 295 x 197 um. This is the plan's estimate. It
+counts no keep-outs or core margin, and it is replaced by the figures of the
+first synthesis. It is also tight across the width. The ten columns and the two
+bank columns take 234 um of the 295, which leaves 61 um for the west, shadow and
+ring channels, two lane channels, the gap between the bank columns and the
+logic of the east region, while six channels with tapped rows would want about
+84 um alone. The first floorplan must settle the channel widths before RTL
+freeze fixes the outline.
+
+Power grid and IR drop
+----------------------
+
+The bumps lie on a 50 um grid at x = 25 + 50i and y = 25 + 50j um from the die's
+lower left corner, VDD where i + j is even and VSS where it is odd. Each rail's
+bumps are 70.7 um apart, and on the estimated die there are 12 a rail. The IR
+feed points lie on the M9 straps of the bump's rail inside its 16 um landing.
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and a dense mesh of
+interleaved VDD and VSS straps on M8 and M9. Straps on M5 to M7 take at most 15%
+of the tracks in the channels, because the broadcast and lane buses need the
+rest.
+
+The static limit is 3% at 1.25 times the power-virus power, or 2.4% at the
+virus power, since the drop scales with current. No 25 x 25 um window, stepped
+by 5 um, may average more than 2.2% per rail at 1.25 times the virus power, or
+1.76% at the virus power. The drop in the bumps and M5 to M9 changes slowly over
+25 um, so a window averages nearly its worst node there. The drop in the M1 and
+M2 rails and their vias varies inside a window. A rail segment fed at both ends
+and loaded evenly has a parabolic drop that averages two thirds of its peak.
+
+The first split gave 1.5% to the bumps and M5 to M9 and 0.9% to the rails and
+vias. That meets the node limit but not the window limit, since a window then
+averages 1.5 + 0.6 = 2.1% against 1.76%. The grid is therefore sized for the
+second split.
+
+=========================  ===========  =========  =====
+part, at virus power       first split  sized for  limit
+=========================  ===========  =========  =====
+bumps and M5 to M9         1.5%         1.2%
+rails and vias, peak       0.9%         0.8%
+worst node                 2.4%         2.0%       2.4%
+window average             2.1%         1.73%      1.76%
+=========================  ===========  =========  =====
+
+The window keeps only 0.03% in hand, so the two thirds must hold. The M5 straps
+that feed the rails are spaced well under 25 um apart, so a window always spans
+several rail segments. Hot spots are cleared locally by added straps and vias
+and by moving clock buffers out of them, and each fix is timed again at SS and
+FF.
+
+Sizes and margins
+-----------------
+
+Logic per cycle at SS leaves about 585 ps for logic and wire between two flops.
+
+====================================  ==========
+item                                  ps
+====================================  ==========
+period                                740.7
+clock to output, LVT flop             about 65
+setup                                 about 15
+uncertainty                           25
+5% OCV on the data path               about 30
+5% OCV on the unshared clock paths    about 20
+left for logic and wire               about 585
+====================================  ==========
+
+An SRAM read takes 218 ps clock to output in the kit's typical-only view, and
+240 ps with the 10% derate for such a view. The capture register sits beside the
+macro, and the read data passes at most a forwarding mux and one adder. The
+broadcast from the edge-4 registers to every lane's broadcast register is one
+full cycle of wire with no logic on it.
+
+Latency counts edges from the edge that accepts a market update to the edge
+after which ``imp_valid`` is high with its record. An update that arrives on the
+issue phase issues at edge 1 and reaches the output register at edge 11, so 11
+cycles. One that waits a cycle for the phase takes 12, against the limit of 13.
+An isolated update skips the FIFO, because the output register loads directly
+when the FIFO is empty.
+
+An event reaches edge 11 ten cycles after its issue, so up to five events are
+between issue and edge 11 at full rate. A lane must hold a record for each of
+them, one for the event being issued and one on the port, 5 + 1 + 1 = 7. That is
+six FIFO entries plus the output register. The arbiter issues only if, for each
+lane, the registered occupancy plus the events issued in the previous 10 cycles
+plus one is at most 7. Back pressure then does not stop the pipeline in
+mid-flight. With ``imp_ready`` high the occupancy stays at one or less, so the
+rule does not slow full-rate traffic.
+
+One event every two cycles at 1.35 GHz is 675 M events/s. With one spread a
+lane per event that is 4,050 M spreads/s at six lanes. Events of all sources
+share this rate.
+
+Measured figures
+----------------
+
+The cell count of each unit, the die outline and the scan chain lengths will
+come from the first synthesis and placement, and replace the estimates above.
+The plan counts about 86,000 cells and 21,000 flops in all.
+
+==========================  ======================  ================
+figure                      plan's estimate         measured
+==========================  ======================  ================
+cells outside the lanes     about 14,000            not measured yet
+cells in each lane          about 12,000            not measured yet
+cell area                   13,000 to 14,000 um2    not measured yet
+die outline                 about 295 x 197 um      not measured yet
+``clk_core`` chain length   about 1,390             not measured yet
+``clk_ring`` chain length   about 200               not measured yet
+==========================  ======================  ================
