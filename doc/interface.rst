@@ -288,6 +288,8 @@ command and, for commands 2 and 4, the read data is held at the node. A frame
 that is not taken leaves with bit 7 clear, and the host sends it again. Other
 commands are not taken. Read data replaces any that the node held. A lane
 number of ``LANES`` or more is taken and ignored, and a read of it returns 0.
+A frame that ends before its sixth byte is passed on as it came, but its
+command is not carried out, even if it left marked as taken.
 
 Control register (command 3, and status register 5):
 
@@ -339,8 +341,9 @@ fan-out table again.
 The readies rise at most 262 cycles after ``rst_core_n`` rises. A transfer in
 the first cycle in which a ready is high is processed as in normal operation.
 The ring node keeps running through a core reset. A command that it had passed
-to the core before the reset is lost (a later fetch finds no read data), and the
-node takes commands again once the core is live.
+to the core before the reset is lost and returns no read data. Read data that
+the node already held is kept. The node takes commands again once it sees the
+core live, up to three ``clk_ring`` cycles after the readies rise.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -349,8 +352,9 @@ Ring reset alone
 ``rst_ring_n`` falls, and stays low while the reset is low. The node returns to
 idle and drops its held read data and any command that the core has not yet
 copied. The core keeps its tables, its traffic and any command that it has
-already copied, which it completes. After ``rst_ring_n`` rises, the node passes
-bytes again from the next edge. It keeps sampling ``ring_in_valid`` while in
+already copied, which it completes. The node leaves reset on the third rising
+``clk_ring`` edge after ``rst_ring_n`` rises, and passes and handles every byte
+sampled from the next edge on. It keeps sampling ``ring_in_valid`` while in
 reset, and treats the first valid byte after a cycle with ``ring_in_valid`` low
-as the start of a frame, so a frame that starts in the first cycle after the
-reset ends is handled as in normal operation.
+as the start of a frame. A frame whose first byte is sampled on the fourth edge
+after ``rst_ring_n`` rises is therefore handled as in normal operation.
