@@ -227,9 +227,15 @@ market update and own event, one leg      The order between the market port and 
 own order and acknowledge, one tag        Taken in the order in which the ports accepted them. When both
                                           ports accept on one edge, the acknowledge is older.
 acknowledge or reject of a free tag       Dropped, adds one to ``ack_dropped``. This covers a second
-                                          acknowledge or reject of one order and an unknown tag.
+                                          acknowledge or reject of one order and an unknown tag, as
+                                          long as it is accepted before the next own order on that
+                                          tag. Once a new order holds the tag, an acknowledge or reject
+                                          of that tag is taken as the new order's answer, so the
+                                          session must send exactly one answer per order.
 own order on a tag in use                 Dropped, adds one to ``order_dropped``. The tag stays with the
-                                          earlier order.
+                                          earlier order. The gateway must therefore not send a tag again
+                                          until the ``ack`` port has accepted the answer to its previous
+                                          order, and ``order_dropped`` counts every breach.
 own order at a third price                Untracked (see above), adds one to ``untracked``.
 fan-out write and market update, one leg  In issue order. An update issued after the write uses the new
                                           entry. A fan-out write sends no record and keeps every lane's last
