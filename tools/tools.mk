@@ -1,0 +1,146 @@
+# Tool commands for synthesis, layout, simulation and equivalence.
+# The top Makefile includes this file from the project's root.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Synthesis
+SYNTH_DIR := build/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/betanzos.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(wildcard constraints/*.sdc) $(RTL_FILES) design.json
+	mkdir -p $(SYNTH_DIR)
+	NUM_CORES=$(THREADS) $(GATESYN) --run-record $(SYNTH_DIR)/run.json \
+	    tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Layout flow
+# The flow copies the netlist and runs every stage in the layout tool. A
+# stage can be rerun alone, as in 'make flow-do-3_3_place_gp'.
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/betanzos/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST)
+
+.PHONY: floorplan place
+floorplan: $(SYNTH_NETLIST)
+	$(FLOW_MAKE) floorplan
+
+place: $(SYNTH_NETLIST)
+	$(FLOW_MAKE) place
+	RESULTS_DIR=$(FLOW_RESULTS) $(LAYPNR) -exit flow/write_placed.tcl
+
+flow-%: $(SYNTH_NETLIST)
+	$(FLOW_MAKE) $*
+
+# Simulation of the RTL testbench, one run per plusarg
+SIM_DIR := build/sim
+.PHONY: sim
+sim: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	for test in $(call design_list,d["bench"]["plusargs"]); do \
+	    $(POPPY) sim --top betanzos_tb $(BENCH_FILES) $(RTL_FILES) $$test \
+	        > $(SIM_DIR)/$${test#+test=}.log || exit 1; \
+	done
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses inputs in its own folder and paths through links, so it
+# runs in the real build folder with the inputs one folder below.
+EQ_DIR = $(realpath build)/flow/eq
+SYNTH_LIBRARIES = $(shell cat $(SYNTH_DIR)/libraries.txt)
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top betanzos --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBRARIES)) \
+	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'betanzos'" \
+	    "verilog_design2_top: 'betanzos'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBRARIES),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk_core', 'clk_ring']" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: 1800" \
+	    "report_json: 'report.json'" \
+	    > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml
+
+# ---------------------------------------------------------------------------
+# Simulation checks of our own: unknown outputs after reset, and scan shift
+# ---------------------------------------------------------------------------
+
+# Four-state run from an unknown start through both resets, the sweep and an
+# idle period. XCHECK_PATCH is applied to a copy of the RTL first.
+XCHECK_DIR := build/xcheck
+XCHECK_PATCH ?=
+XCHECK_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+    tb/models/fakeram7_64x256.v tb/models/ICGx1_ASAP7_75t_L.v
+
+.PHONY: xcheck xcheck-case
+xcheck: tests/xcheck_tb.sv $(RTL_FILES) $(XCHECK_MODELS) $(XCHECK_PATCH)
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	cp --parents $(RTL_FILES) $(XCHECK_DIR)
+	$(if $(XCHECK_PATCH),patch -s -d $(XCHECK_DIR) -p1 < $(XCHECK_PATCH))
+	$(POPPY) sim --top xcheck_tb tests/xcheck_tb.sv $(XCHECK_MODELS) \
+	    $(addprefix $(XCHECK_DIR)/,$(RTL_FILES)) > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	    status=$$?; grep 'XCHECK' $(XCHECK_DIR)/xcheck.log || tail -n 20 $(XCHECK_DIR)/xcheck.log; \
+	    test $$status -eq 0 && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log
+
+# The RTL with the skid buffer's count left unreset must fail.
+xcheck-case:
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_PATCH=tests/cases/xcheck_unreset_count.patch \
+	    XCHECK_DIR=build/xcheck_case
+	grep -q 'XCHECK FAIL' build/xcheck_case/xcheck.log
+
+# Scan shift through every chain of the stitched netlist, on the kit's cell
+# models under LVT and SLVT names. The chain list that the stitching writes
+# beside the netlist gives each chain's expected length.
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains.tsv
+SCAN_MAX_LENGTH ?= 4096
+SCAN_DIR := build/scan_sim
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v
+chain_lengths = $$(awk -F'\t' 'NR > 1 { count[$$1]++ } END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' $(1))
+
+.PHONY: scan-sim scan-sim-case
+scan-sim: tests/scan_shift_tb.sv scripts/cell_aliases.py $(SCAN_MACRO_MODELS)
+	test -f $(SCAN_NETLIST) || { echo "no stitched netlist $(SCAN_NETLIST)"; exit 1; }
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 scripts/cell_aliases.py $(KIT_CELL_MODELS) -o $(SCAN_DIR)/cell_aliases.v
+	$(POPPY) sim --top scan_shift_tb -nospecify tests/scan_shift_tb.sv $(SCAN_DIR)/cell_aliases.v \
+	    $(KIT_CELL_MODELS) $(SCAN_MACRO_MODELS) $(SCAN_NETLIST) +max_length=$(SCAN_MAX_LENGTH) \
+	    $(if $(wildcard $(SCAN_CHAINS)),$(call chain_lengths,$(SCAN_CHAINS))) \
+	    > $(SCAN_DIR)/scan_sim.log 2>&1; \
+	    status=$$?; grep 'SCAN' $(SCAN_DIR)/scan_sim.log || tail -n 20 $(SCAN_DIR)/scan_sim.log; \
+	    test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_sim.log
+
+# A small netlist with an open scan input and a stray inverter must fail.
+scan-sim-case:
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SCAN_NETLIST=tests/cases/scan_broken_chains.v \
+	    SCAN_DIR=build/scan_sim_case SCAN_MAX_LENGTH=64
+	grep -q 'SCAN SHIFT FAIL: 2 of 16 chains' build/scan_sim_case/scan_sim.log
