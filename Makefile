@@ -1,0 +1,68 @@
+# Betanzos-IBO build and checks. Tool commands live in tools/tools.mk.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/betanzos.toml
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+.PHONY: help ci bench mutants early check-floorplan outline power-sources ir-check-case signoff views clean
+
+help:
+	@echo "make ci          the landing checks (README, Verification)"
+	@echo "make bench       testbench on the RTL through the sign-off command"
+	@echo "make synth       synthesis;  make place  floorplan and placement"
+	@echo "make early       early sign-off of constraints and taps on the placed design"
+	@echo "make model       Murphi models of the overlay protocol (outside CI)"
+	@echo "make xcheck      four-state check of the outputs after reset"
+	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
+
+# Function checks
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# Early sign-off of the placed design's constraints and taps
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64 fakeram7_64x256
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+$(PLACED_DEF):
+	$(MAKE) place
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef)
+
+# Outline from the synthesized cell area, and the bump feed points
+outline: $(SYNTH_NETLIST)
+	python3 flow/outline.py $(SYNTH_NETLIST) --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+power-sources: $(PLACED_DEF)
+	python3 flow/power_sources.py $(PLACED_DEF) --update signoff/betanzos.toml
+
+# Layout picture; drawn at 0.25 um a pixel so that cells show, then shrunk
+doc/layout_placed.png: $(PLACED_DEF)
+	LAYOUT_DEF=$(abspath $(PLACED_DEF)) LAYOUT_IMAGE=$(abspath build/flow/placed_full.png) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl
+	convert build/flow/placed_full.png -resize 800x -strip -colors 64 $@
+
+# The IR check must fail on a synthetic hot spot
+ir-check-case:
+	python3 tests/cases/ir_case.py build/ir_case --hot-spot
+	python3 scripts/ir_check.py build/ir_case build/ir_case/maps virus; test $$? -eq 1
+
+ci: bench place early check-floorplan eqcheck xcheck
+
+clean:
+	rm -rf build/*
