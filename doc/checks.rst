@@ -1,0 +1,172 @@
+Checks of our own
+=================
+
+The sign-off command covers most of what Betanzos-IBO must meet. Three
+targets of the specification lie outside it, and our own scripts check them:
+the hot-spot window limit of the static IR drop (with the macro power that the
+IR run rests on), the control outputs after reset in a four-state simulation,
+and the scan chains after stitching. Each script fails on a miss and also when
+it cannot read its input, and each has a bad input in ``tests/cases`` on which
+it must fail.
+
+==================  =========================================  =============================================
+check               command                                    bad input, and the target that expects it
+==================  =========================================  =============================================
+IR drop and maps    ``python3 scripts/ir_check.py RUN DIR L``  ``tests/cases/ir_case.py --hot-spot``
+X after reset       ``make xcheck``                            ``tests/cases/xcheck_unreset_count.patch``,
+                                                               ``make xcheck-case``
+scan shift          ``make scan-sim``                          ``tests/cases/scan_broken_chains.v``,
+                                                               ``make scan-sim-case``
+==================  =========================================  =============================================
+
+IR drop
+-------
+
+``scripts/ir_check.py`` reads a sign-off run folder (``build/signoff/betanzos``)
+after its IR analysis. It takes the run folder, a folder for the maps and a
+label, ``virus`` or ``sustained``, which must match the workload that the run's
+power check names. For each rail it finds the worst node and the worst
+25 x 25 um window, multiplies both by 1.25 and compares them with the
+specification's limits, which hold at 1.25 times the power-virus power:
+
+==============  ================  ==============================
+figure          at virus power    as printed (times 1.25), limit
+==============  ================  ==============================
+worst node      2.4%              3.0%
+window average  1.76%             2.2%
+==============  ================  ==============================
+
+The drop is a share of the supply that the IR run used, read from the run's
+own IR scripts (``ir/VDD.tcl``). This is the nominal voltage of the corner of
+the power analysis, which the printed table names. With the sign-off
+configuration as it stands that is the typical corner at 0.7 V, not the
+0.63 V of the slow corner.
+
+The voltage file holds one node for each supply pin of a cell, placed on the
+rail where the cell connects, and one for each macro pin. The worst node is
+taken over all of them. A window average is area-weighted: the die is cut into
+1 um tiles, a tile that holds M1 or M2 nodes takes the mean drop of its
+distinct nodes, and the window averages its occupied tiles. A cluster of small
+cells therefore weighs no more than its area, and the macros, which have no
+rails, are left out. Windows start at the die's lower left corner and step by
+5 um, with one more column and row flush with the right and top edges.
+
+The script also reads ``power/instances.tsv`` and checks that every SRAM
+instance draws at least its estimate in that run, because the IR run adds no
+macro power by hand:
+
+===================  ========
+macro                estimate
+===================  ========
+``fakeram_256x128``  3.5 mW
+``fakeram7_64x256``  3.5 mW
+``fakeram_256x64``   2.0 mW
+===================  ========
+
+It prints one line for each rail and each macro type, and writes
+``ir_LABEL_VDD.png`` and ``ir_LABEL_VSS.png``. The colour scale runs from 0 to
+3% (at 1.25 times the power), grey marks tiles without rails, and a white
+square marks the worst window. With ``--before RUN`` it also reads an earlier
+run of the same workload, prints the figures before and after, and writes its
+maps with the suffix ``_before``. It exits 0 when everything passes, 1 on a miss
+and 2 when a file, column or line cannot be read.
+
+The bad input is a small synthetic run that ``tests/cases/ir_case.py`` writes
+(100 x 70 um, three macros). With ``--hot-spot`` the worst VDD node reads
+2.77%, under its limit, while its worst window reads 2.28%, and the 256x64
+macro draws 1.95 mW, as it would with a gated clock. Both are reported and the
+script exits 1. With ``--garbled`` a cut line of the VSS voltage file makes it
+exit 2. ::
+
+    python3 tests/cases/ir_case.py build/ir_case --hot-spot
+    python3 scripts/ir_check.py build/ir_case build/ir_case/maps virus
+
+X after reset
+-------------
+
+``tests/xcheck_tb.sv`` is a testbench of its own around the RTL of
+``betanzos``, with the SRAM and clock gate models of ``tb/models``. The
+simulator starts every register and memory unknown. Every input is 0 from the
+start (``imp_ready`` is 1), both clocks run at their functional rates, and both
+resets are held low for eight ``clk_ring`` cycles. The ring reset is released
+first, then the core reset. The bench waits for ``md_ready`` to rise after the
+sweep, runs 64 idle ``clk_core`` cycles and passes one frame for another node
+through the ring.
+
+From the fifth edge of each clock on, because the interface specification
+(section Resets) lets the outputs fall within three edges, it checks on every
+edge:
+
+* ``md_ready``, ``oe_ready``, ``ack_ready``, every ``imp_valid`` bit and
+  ``ring_out_valid`` are 0 or 1,
+* a lane's ``imp_data`` is known while its ``imp_valid`` is high,
+* ``ring_out_data`` is known while ``ring_out_valid`` is high.
+
+It also fails when ``md_ready`` does not rise within 270 cycles of the core
+reset, when the ring does not pass all six bytes, or when a record appears
+without traffic. The check sees only the ports. It covers the power-on reset
+of both domains together, and the testbench's reset runs cover each reset
+alone.
+
+``XCHECK_PATCH`` applies a patch to a copy of the RTL in ``build/xcheck``
+before the run. The bad input leaves the skid buffer's entry count without a
+reset. ``make xcheck XCHECK_PATCH=tests/cases/xcheck_unreset_count.patch``
+then fails at 233.84 ns, when the core goes live and the readies become
+unknown. ``make xcheck-case`` runs that and passes only when the failure is
+seen.
+
+Scan shift
+----------
+
+``make scan-sim`` simulates the stitched netlist with ``scan_en`` high and both
+clocks at the 100 MHz shift rate, on the kit's cell models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. The kit models only the RVT
+cells, so ``scripts/cell_aliases.py`` writes LVT and SLVT wrappers of them into
+``build/scan_sim`` at run time. The wrappers of flops add a 20 ps output delay
+because the simulation has no cell delays, so that the shift does not depend
+on the order in which the clock tree is evaluated. The run therefore proves
+the connection and order of the chains, and the shift mode's timing is left
+to sign-off.
+
+The kit's scan flop SDFH has only QN, so each flop inverts. For every chain at
+once, ``tests/scan_shift_tb.sv``:
+
+#. shifts in zeros for ``SCAN_MAX_LENGTH`` + 9 cycles, after which a chain of
+   n flops reads n mod 2,
+#. shifts in a single one and counts the cycles until ``scan_out`` changes,
+   which gives n,
+#. shifts in 384 bits (64 alternating, 64 in pairs, 64 ones with one zero,
+   then 192 bits of a 16-bit LFSR seeded by the chain number) and checks each
+   bit at ``scan_out`` n cycles later, inverted when n is odd.
+
+A chain fails on an unknown ``scan_out``, on a marker that does not arrive, on
+an output polarity that does not match n (an inverting cell in the chain), on
+a length other than the stitching's chain list gives, and on any wrong pattern
+bit. The run prints each chain's length and result.
+
+=====================  ================================================  =========================================
+make variable          default                                           use
+=====================  ================================================  =========================================
+``SCAN_NETLIST``       ``build/flow/results/asap7/betanzos/base/``       the stitched netlist
+                       ``6_final.v``
+``SCAN_CHAINS``        ``scan_chains.tsv`` beside the netlist            expected lengths, used when it exists
+``SCAN_MAX_LENGTH``    4096                                              longest chain that can be measured
+=====================  ================================================  =========================================
+
+The bad input is a netlist of 16 short chains (3 to 6 flops, LVT and SLVT,
+behind clock buffers of different depth, a clock gate and the ring clock), in
+which chain 5 has an open scan input and chain 9 an inverter between two flops.
+``make scan-sim SCAN_NETLIST=tests/cases/scan_broken_chains.v SCAN_MAX_LENGTH=64``
+reports chain 5 as unknown after the flush and chain 9 as reading 1 where its
+four flops give 0, and fails. ``make scan-sim-case`` passes only on that
+failure.
+
+What has been run
+-----------------
+
+The three checks were run on their bad inputs and on good versions of them.
+The IR check has not yet read a sign-off run of the block. Its file formats
+were taken from the sign-off command's output description and from the power
+grid analysis of a small example block of the layout flow. The scan shift has
+not yet run on the stitched netlist of the block, only on small netlists of
+the same ports and cells.
