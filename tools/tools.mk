@@ -47,15 +47,93 @@ place: $(SYNTH_NETLIST)
 flow-%: $(SYNTH_NETLIST)
 	$(FLOW_MAKE) $*
 
-# Simulation of the RTL testbench, one run per plusarg
+# Clock tree, routing and the GDS merge, each from the database that the
+# stage before it saved
+
+$(FLOW_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/wire_rc.tcl
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_pre.tcl
+	$(FLOW_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+.PHONY: cts grt route final
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+
+# Timing repair of the routed layout, as the flow variant eco, then its final
+# report and GDS merge
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/betanzos/eco
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_FROM=$(FLOW_RESULTS)/6_final.odb TIMING_SDC=$(CURDIR)/constraints/betanzos_func.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Liberty of one corner: the LVT and SLVT cells and the SRAM views
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
+    $(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(KIT_LIBS)/$(macro).lib)
+
+# Setup at SS and hold at FF of the final layout, each corner in a session
+# of its own
+FINAL_DIR ?= $(FLOW_RESULTS)
+LAYOUT_FILES = LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SDC=$(FINAL_DIR)/6_final.sdc \
+    LAYOUT_SPEF=$(FINAL_DIR)/6_final.spef
+
+# One session for each corner: $(call corner_session,SCRIPT,CORNER,VARIABLES,LOG)
+corner_session = $(3) TIMING_LIBS="$(strip $(call corner_libs,$(2)))" \
+    $(LAYPNR) -threads $(THREADS) -exit $(1) > $(4)
+
+.PHONY: timing
+timing: $(FINAL_DIR)/6_final.gds
+	$(call corner_session,flow/corner_timing.tcl,SS,$(LAYOUT_FILES) TIMING_REPORT=$(FINAL_DIR)/timing_ss.rpt,$(FINAL_DIR)/timing_ss.log)
+	$(call corner_session,flow/corner_timing.tcl,FF,$(LAYOUT_FILES) TIMING_REPORT=$(FINAL_DIR)/timing_ff.rpt,$(FINAL_DIR)/timing_ff.log)
+	head -n 6 $(FINAL_DIR)/timing_ss.rpt $(FINAL_DIR)/timing_ff.rpt
+
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+VIEWS_DIR := build/views
+
+.PHONY: views
+views: $(FINAL_DIR)/6_final.gds
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/6_final.gds $(VIEWS_DIR)/betanzos.gds
+	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/betanzos.v
+	cp $(FINAL_DIR)/6_final.spef $(VIEWS_DIR)/betanzos.spef
+	cp $(FINAL_DIR)/6_final.sdc $(VIEWS_DIR)/betanzos.sdc
+	sed '/^set_driving_cell/d' $(FINAL_DIR)/6_final.sdc > $(VIEWS_DIR)/views.sdc
+	$(call corner_session,flow/views.tcl,SS,$(LAYOUT_FILES) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=SS VIEWS_DIR=$(VIEWS_DIR),$(VIEWS_DIR)/views_ss.log)
+	$(call corner_session,flow/views.tcl,FF,$(LAYOUT_FILES) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_DIR),$(VIEWS_DIR)/views_ff.log)
+
+# Simulation of the RTL testbench, one run per plusargs entry of design.json
 SIM_DIR := build/sim
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v
 .PHONY: sim
 sim: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
-	for test in $(call design_list,d["bench"]["plusargs"]); do \
-	    $(POPPY) sim --top betanzos_tb $(BENCH_FILES) $(RTL_FILES) $$test \
-	        > $(SIM_DIR)/$${test#+test=}.log || exit 1; \
-	done
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	    $(POPPY) sim --timescale 1ns/1ps --top betanzos_tb $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) \
+	        $$args +period_ns=0.7407 > $(SIM_DIR)/$$name.log 2>&1; \
+	    echo "$$args: $$(tail -n 1 $(SIM_DIR)/$$name.log)"; \
+	done | tee $(SIM_DIR)/summary.txt
+	! grep -qv 'BENCH PASS$$' $(SIM_DIR)/summary.txt
 
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses inputs in its own folder and paths through links, so it
