@@ -50,7 +50,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # Routing layers
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry only the grid.
@@ -60,3 +60,33 @@ export MAX_ROUTING_LAYER = M7
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree runs. The tree is built of
+# LVT buffers, with skew bounded so that the port registers stay near the
+# mean arrival that the port budgets count from. Timing is repaired in the
+# hook, after the constraints are read again, so the stage's own repair is
+# skipped. The hook reads the SDC under its own name, since the flow unsets
+# SDC_FILE by then.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export TIMING_SDC = $(SDC_FILE)
+
+# Global route
+# The kit has no antenna rules, so no antenna repair runs here or after the
+# detailed route.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Finishing
+# The platform's fill cells of both Vt flavours close the rows, and the GDS
+# merge takes the fakerams as empty cells. The eco stage (flow/eco.tcl)
+# repairs timing on the routed database as the flow variant eco.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -22,7 +22,38 @@ proc place_on_grid {inst x y orientation} {
     set x [expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width}]
     set y [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    pins_on_tracks $inst
     $inst setPlacementStatus FIRM
+}
+
+# Back-to-back macros abut exactly. On the site grid they would stand 14 to
+# 20 nm apart, closer than the spacing rules allow between their M1 to M4
+# obstructions.
+proc abut {inst west} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [[$west getBBox] xMax] $y
+    $inst setPlacementStatus FIRM
+}
+
+# The macros' pins lie on a 48 nm pitch on M4, and the router reaches them
+# only from M4 tracks. Rows are 270 nm high, so a macro on the row grid can
+# have every pin between two tracks. It moves down by under one track pitch
+# until its pins are on tracks. A south macro then ends up to 47 nm below the
+# core's edge, still inside the die.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set ::m4_track_offset [lindex [$m4_tracks getGridY] 0]
+set ::m4_track_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $::m4_track_offset}]
+
+proc pins_on_tracks {inst} {
+    set pin [[$inst findITerm clk] getBBox]
+    set center [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set shift [expr {($::m4_track_offset - $center) % $::m4_track_pitch}]
+    if {$shift} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + $shift - $::m4_track_pitch}]
+    }
 }
 
 # Column pairs
@@ -42,7 +73,14 @@ foreach entry $::macro_columns {
     set north [find_macro fakeram_256x128 $north_pattern]
     place_on_grid $north $x [expr {$core_top - [$column_master getHeight] / $dbu}] $orientation
     set south_master [expr {$name eq "fan_out" ? "fakeram_256x64" : "fakeram_256x128"}]
-    place_on_grid [find_macro $south_master $south_pattern] $x $::core_bottom $orientation
+    set south [find_macro $south_master $south_pattern]
+    place_on_grid $south $x $::core_bottom $orientation
+    if {$column % 2} {
+        abut $north $west_north
+        abut $south $west_south
+    }
+    set west_north $north
+    set west_south $south
     incr column
 }
 set field_right [expr {$::core_left + ($west_sites + 5 * $pair_sites - $channel_sites) * $::site_width}]
@@ -65,6 +103,10 @@ foreach patterns $::bank_columns orientation {R0 MY} offset {0 1} {
         set x [expr {$bank_left + $offset * $bank_sites * $::site_width}]
         set y [expr {$::core_bottom + ($bank_bottom_row + $row * $bank_rows) * $::row_height}]
         place_on_grid $bank $x $y $orientation
+        if {$offset} {
+            abut $bank [dict get $west_banks $row]
+        }
+        dict set west_banks $row $bank
         incr row -1
     }
 }

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/betanzos/base/1_2_yosys.v"
-def = "build/flow/results/asap7/betanzos/base/6_final.def"
-gds = "build/flow/results/asap7/betanzos/base/6_final.gds"
+def = "build/flow/results/asap7/betanzos/eco/6_final.def"
+gds = "build/flow/results/asap7/betanzos/eco/6_final.gds"
 
 # Modes: functional with scan_en low, and scan shift at 100 MHz
 [[mode]]
@@ -36,6 +36,40 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+# Crossings between the ring node and the core. Reset entries for scan
+# shift come first, since that mode shifts the synchronizers like any chain.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are chain flops and the reset pins are held by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin enters only the first flop of reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req"]
+reason = "the ring's request is taken by sync_2ff u_request_sync in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core_if.ring_ack", "u_ring_core_if.core_live_out"]
+reason = "the core's acknowledge and live flag are taken by sync_2ff u_ack_sync and u_live_sync in the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_cmd", "u_ring_node.ring_arg0", "u_ring_node.ring_arg1", "u_ring_node.ring_data"]
+reason = "the held command is copied into the core only on the synchronized request, and holds while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core_if.ring_result"]
+reason = "the result is captured by the ring node only on the synchronized acknowledge, and holds while the acknowledge is high"
 
 [power]
 # Bump feed points, written by flow/power_sources.py from the die and the M9 straps of a DEF.

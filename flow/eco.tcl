@@ -1,0 +1,135 @@
+# Timing repair of the routed layout on extracted parasitics
+# The repaired design is written as the filled database of a new flow
+# variant, whose final report and GDS merge then run as for the base flow.
+# Environment: ECO_FROM, the routed database, and the flow's own settings
+
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+}
+read_db $::env(ECO_FROM)
+source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] route_pre.tcl]
+
+# Parasitics of the routed wires, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_start.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Constraints as the sign-off reads them, with the port budgets counted from
+# the routed tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Pins and places of every net, to find the wires that the repair makes stale
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+set before [net_shapes]
+
+# Scan input buffers
+# The chains were stitched straight from the scan_in pins to the first SI
+# pins. Each pin gets a buffer of its own beside it.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set row_bottom [[$block getCoreArea] yMin]
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set loads [$net getITerms]
+    set buffer [odb::dbInst_create $block $buffer_master "[$bterm getName]_buffer"]
+    set buffered_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    set pin [$bterm getBBox]
+    $buffer setLocation [$pin xMin] $row_bottom
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# Scan input hold
+# The functional SDC gives the scan inputs no hold check. The shift mode
+# times them with a minimum input delay of 0 from the mean clock arrival, so
+# that check is added for the repair.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set core [at_mean_arrival clk_core]
+for {set chain 0} {$chain < 15} {incr chain} {
+    set_input_delay {*}$core -min 0.0 [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0.0 [get_ports {scan_in[15]}]
+
+# Repair
+# As after the tree, the kit's delay cells serve hold repair alone. The weak
+# delay cells and the new scan input buffers can drive long wires, so slew
+# and load are repaired once more at the end.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+detailed_placement
+
+# Stale wires
+set stale 0
+foreach {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stale
+    }
+}
+puts "Nets whose pins changed or moved: $stale"
+global_route -end_incremental
+
+# Routing, fill and supplies
+detailed_route -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
