@@ -293,7 +293,8 @@ bit 7 set. The held register stays busy until the core has carried out the
 command and, for commands 2 and 4, the read data is held at the node. A frame
 that is not taken leaves with bit 7 clear, and the host sends it again. Other
 commands are not taken. Read data replaces any that the node held. A lane
-number of ``LANES`` or more is taken and ignored, and a read of it returns 0.
+number of ``LANES`` or more is taken and ignored: it is not issued, takes no
+event number, and a read of it returns 0.
 A frame that ends before its sixth byte is passed on as it came, but its
 command is not carried out, even if it left marked as taken.
 
