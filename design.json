@@ -57,6 +57,7 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=sustained",
@@ -71,8 +72,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=review"
-    ],
-    "timescale": "1ns/1ps"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ref_model.sv",

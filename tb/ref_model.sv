@@ -259,8 +259,8 @@ package betanzos_ref_pkg;
                 own[slot] = {2'b00, slot_resting[leg][side][slot]}
                           + {2'b00, slot_in_flight[leg][side][slot]};
             end
-            // Two slots can share a price only while one of them is free,
-            // which adds nothing, so they are applied one after the other.
+            // Two slots hold one price only while one of them is free, so
+            // their quantities are simply added.
             if (slot_price[leg][side][0] == slot_price[leg][side][1]) begin
                 return shadow_of(market[leg][side], slot_price[leg][side][0], own[0] + own[1],
                                  32'd0, 34'd0);
@@ -504,16 +504,6 @@ package betanzos_ref_pkg;
             buy_leg = entries[0][14] ? legs[1] : legs[0];
             sell_leg = entries[0][14] ? legs[0] : legs[1];
             return 1'b1;
-        endfunction
-
-        // Implied ladder of a lane's spread from the current books
-        function bit [128:0] spread_implied(int lane, int spread, int side);
-            int buy_leg;
-            int sell_leg;
-            if (!spread_legs(lane, spread, buy_leg, sell_leg)) begin
-                return '0;
-            end
-            return implied(buy_leg, sell_leg, side);
         endfunction
 
         // Take over the ladders that a lane really sent, after traffic whose
