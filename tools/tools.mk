@@ -93,8 +93,7 @@ corner_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
 # Setup at SS and hold at FF of the final layout, each corner in a session
 # of its own
 FINAL_DIR ?= $(FLOW_RESULTS)
-LAYOUT_FILES = LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SDC=$(FINAL_DIR)/6_final.sdc \
-    LAYOUT_SPEF=$(FINAL_DIR)/6_final.spef
+LAYOUT_FILES = LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(FINAL_DIR)/6_final.spef
 
 # One session for each corner: $(call corner_session,SCRIPT,CORNER,VARIABLES,LOG)
 corner_session = $(3) TIMING_LIBS="$(strip $(call corner_libs,$(2)))" \
@@ -141,8 +140,8 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 EQ_DIR = $(realpath build)/flow/eq
 SYNTH_LIBRARIES = $(shell cat $(SYNTH_DIR)/libraries.txt)
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
+.PHONY: eqcheck equivalence
+eqcheck equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top betanzos --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBRARIES)) \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
