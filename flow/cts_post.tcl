@@ -126,7 +126,7 @@ detailed_placement
 # The north macros have their clock pins at the die's top edge, over 80 um
 # from the nearest rows, and that wire makes them late. Such a buffer is fed
 # from one level further up the tree, up to three times, until the macro is
-# clocked within 20 ps of the registers' mean.
+# clocked within 20 ps after the registers' mean.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement

@@ -86,23 +86,26 @@ global_connect
 # Scan input hold
 # The functional SDC gives the scan inputs no hold check. The shift mode
 # times them with a minimum input delay of 0 from the mean clock arrival, so
-# that check is added for the repair.
+# that check is added for the repair. The shift mode's own mean came out
+# 30 ps earlier at SS than the functional one, so the inputs are timed 60 ps
+# early here.
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set core [at_mean_arrival clk_core]
 for {set chain 0} {$chain < 15} {incr chain} {
-    set_input_delay {*}$core -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$core -min -60.0 [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}[at_mean_arrival clk_ring] -min 0.0 [get_ports {scan_in[15]}]
+set_input_delay {*}[at_mean_arrival clk_ring] -min -60.0 [get_ports {scan_in[15]}]
 
 # Repair
-# As after the tree, the kit's delay cells serve hold repair alone. The weak
-# delay cells and the new scan input buffers can drive long wires, so slew
-# and load are repaired once more at the end.
+# Setup aims 10 ps past zero, as the last paths are SRAM reads with a
+# typical-only view. As after the tree, the kit's delay cells serve hold
+# repair alone. The weak delay cells and the new scan input buffers can drive
+# long wires, so slew and load are repaired once more at the end.
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
