@@ -10,11 +10,11 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan outline power-sources ir-check-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan outline power-sources ir-check-case flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
-	@echo "make bench       testbench on the RTL through the sign-off command"
+	@echo "make bench       testbench and mutants on the RTL through the sign-off command"
 	@echo "make synth       synthesis;  make place  floorplan and placement"
 	@echo "make early       early sign-off of constraints and taps on the placed design"
 	@echo "make model       Murphi models of the overlay protocol (outside CI)"
@@ -23,7 +23,7 @@ help:
 
 # Function checks
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -62,7 +62,24 @@ ir-check-case:
 	python3 tests/cases/ir_case.py build/ir_case --hot-spot
 	python3 scripts/ir_check.py build/ir_case build/ir_case/maps virus; test $$? -eq 1
 
-ci: bench place early check-floorplan eqcheck xcheck
+# Router DRC and final slack of the flow, against the pending list
+flow-gate: final
+	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/betanzos/base
+
+flow-gate-case:
+	python3 scripts/flow_gate.py tests/cases/flow_gate --pending tests/cases/flow_gate/pending; test $$? -eq 1
+
+ci: bench place early check-floorplan final flow-gate equivalence xcheck
+
+# Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
+# command, then the project's own checks on the same layout
+SIGNOFF_OUT := build/signoff/betanzos
+
+signoff: eco
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff.log
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
+	$(MAKE) xcheck
+	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
 
 clean:
 	rm -rf build/*

@@ -37,14 +37,18 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
-# Crossings between the ring node and the core. Reset entries for scan
-# shift come first, since that mode shifts the synchronizers like any chain.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are chain flops and the reset pins are held by the tester"
+# Reserved input bits
+[[allow]]
+what = "unread_input"
+names = ["md_data[137]", "md_data[138]", "md_data[139]", "md_data[140]", "md_data[141]", "md_data[142]", "md_data[143]",
+         "oe_data[57]", "oe_data[58]", "oe_data[59]", "oe_data[60]", "oe_data[61]", "oe_data[62]", "oe_data[63]",
+         "oe_data[72]", "oe_data[73]", "oe_data[74]", "oe_data[75]", "oe_data[76]", "oe_data[77]", "oe_data[78]", "oe_data[79]",
+         "oe_data[80]", "oe_data[81]", "oe_data[82]", "oe_data[83]", "oe_data[84]", "oe_data[85]", "oe_data[86]", "oe_data[87]",
+         "oe_data[88]", "oe_data[89]", "oe_data[90]", "oe_data[91]", "oe_data[92]", "oe_data[93]", "oe_data[94]", "oe_data[95]",
+         "ack_data[9]", "ack_data[10]", "ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]"]
+reason = "reserved bits of the market update, own-order and acknowledge layouts, which the specification says are ignored"
 
+# Crossings between the ring node and the core, and the reset pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
