@@ -5,8 +5,17 @@ Before design work the plan was reviewed by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and kept only the faults that they could
 show with a failing case (rows 1 to 15). A second reading of the revised plan
-found rows 16 to 20. Each fix is in the plan as it stands. None of the tests,
-models or scripts named below exists yet, and each row says so.
+found rows 16 to 20. Each fix is in the plan as it stands. Rows M1 and M2 are
+counterexamples that the Murphi models of the overlay found later.
+
+The last column names the testbench run and case, model or check that covers
+each row. All twelve testbench runs pass through the sign-off command's bench
+check on the current RTL, and the Murphi models pass under ``make model``, where
+their planted variants fail as intended. The four-state check
+``tests/xcheck_tb.sv`` passes on the current RTL. ``scripts/ir_check.py`` and
+the scan shift run ``tests/scan_shift_tb.sv`` were each seen to fail on their
+bad inputs but have not yet run on the design's layout, and the sign-off IR run
+has not produced a result yet, so rows 10, 11 and 20 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +36,10 @@ models or scripts named below exists yet, and each row says so.
      - The tag check comes before the lookup and holds it while an event of
        that tag is between its lookup and its journal write. An acknowledge or
        reject of a free tag is dropped and counted.
-     - ``+test=acks`` with acknowledges and rejects right behind their orders
-       and a duplicate reject, ``model/overlay_pipeline.m`` (not written yet)
+     - ``+test=review`` case "acknowledge and rejects right behind their orders",
+       ``+test=acks`` cases "acknowledge or reject right after each order" and
+       "duplicate reject", ``model/overlay_pipeline.m`` (its variant without
+       the tag stall fails as intended)
    * - 2
      - Resting slots held 9998 and 9997 when an order at 10000 was
        acknowledged. The acknowledge found no resting slot for the price, and
@@ -37,8 +48,9 @@ models or scripts named below exists yet, and each row says so.
      - The resting and in-flight books share two aligned price slots a leg and
        side, so an acknowledge moves quantity within its slot. An order at a
        third price is untracked and counted.
-     - ``+test=acks`` with resting orders at two prices and an order at a
-       third (not written yet)
+     - ``+test=review`` case "acknowledge at a price beside two resting slots",
+       ``+test=limits`` case "resting orders at two prices and an untracked
+       third"
    * - 3
      - With our 20 lots alone at the best bid the shadow was (100, 0),
        (99, 50), and the merge gave (60, 0), (59, 10) where (59, 10),
@@ -46,7 +58,8 @@ models or scripts named below exists yet, and each row says so.
      - major
      - The shadow stage drops an empty level and moves the next one up, and the
        merge ends a ladder at an empty level.
-     - ``+test=limits``, our order alone at the best price (not written yet)
+     - ``+test=review`` case "own order alone at the best bid", ``+test=limits``
+       case "own order alone at the best price"
    * - 4
      - At full rate the round-robin filled every slot, so a ring command
        waited without end and the fan-out table could not be reloaded under
@@ -56,8 +69,8 @@ models or scripts named below exists yet, and each row says so.
      - A waiting ring command gets a slot within 16 cycles, status reads need
        none, and a busy node passes a frame as not taken. Fan-out writes travel
        as events and are forwarded by leg.
-     - ``+test=ring`` under full-rate market traffic, with a fan-out write
-       followed by an update of that leg (not written yet)
+     - ``+test=ring`` cases "ring commands under full-rate traffic" and
+       "fan-out write then an update on that leg, at full rate"
    * - 5
      - Registers behind a closed clock gate missed the synchronous reset,
        since no event opens a gate during the reset or the sweep. A bank
@@ -66,8 +79,9 @@ models or scripts named below exists yet, and each row says so.
      - serious
      - The clock gate wrapper ORs the synchronized reset and the sweep's busy
        signal into every enable.
-     - ``+test=reset_core`` with an access in the first cycle after the sweep,
-       and the four-state check after reset (not written yet)
+     - ``+test=reset_core`` cases "last bank write before the reset" and "first
+       transfers after the reset", ``tests/xcheck_tb.sv`` (``make xcheck``),
+       which passes on the current RTL
    * - 6
      - The power virus could not open every gate. ``scan_en`` also shifts the
        scan flops, and events open a gate only every second cycle. Gated SRAM
@@ -76,8 +90,9 @@ models or scripts named below exists yet, and each row says so.
      - serious
      - A force-open bit in the control register, written over the ring, is
        ORed into every gate enable. SRAM clocks are not gated.
-     - ``+test=virus`` with every gate forced open, ``scripts/ir_check.py``
-       holding each macro's power to its estimate (not written yet)
+     - ``+test=virus`` case "every clock gate forced open". The macro power
+       check in ``scripts/ir_check.py`` is written, not yet run on the
+       layout.
    * - 7
      - A transfer completed on the edge at which the core reset took hold,
        because the readies were cleared with the logic and stayed high one
@@ -86,8 +101,9 @@ models or scripts named below exists yet, and each row says so.
      - The readies and ``imp_valid`` are cleared by ``port_rst``, one cycle
        before ``logic_rst`` clears the logic behind them. The first fix, with
        asynchronous-reset flops, was replaced (row 18).
-     - ``+test=reset_core`` and ``+test=reset_ring`` with valid high on every
-       port as the reset asserts (not written yet)
+     - ``+test=reset_core`` case "core reset in mid-traffic" with every port
+       valid, ``+test=reset_ring`` cases "ring reset N edges into a fan-out
+       write"
    * - 8
      - The implied price overflowed 32 bits. A leg price of 3,000,000,000 less
        500,000,000 gives 2,500,000,000, which wraps negative in a signed
@@ -95,7 +111,8 @@ models or scripts named below exists yet, and each row says so.
      - major
      - Leg prices are signed 32-bit, the difference is taken in 33 bits and
        saturated, and bit 143 of the record flags it.
-     - ``+test=limits`` at both ends of the price range (not written yet)
+     - ``+test=limits`` cases "saturation at the top" and "saturation at the
+       bottom", ``+test=review`` case "implied price beyond 32 bits"
    * - 9
      - The latency held for one arrival phase only, and measured at full rate
        it counted queueing in the skid buffers (14 to 16 cycles).
@@ -103,8 +120,8 @@ models or scripts named below exists yet, and each row says so.
      - Latency counts edges, the output register loads directly when the FIFO
        is empty (11 or 12 cycles by phase), and it is measured on isolated
        updates on both phases.
-     - ``+test=sustained``, latency figure held to 13 by the sign-off goal (not
-       written yet)
+     - ``+test=sustained`` case "latency on both phases", which fails outside 11
+       to 12 cycles. The sustained run gave 12 cycles.
    * - 10
      - The IR split gave 2.0% to the bumps and upper layers, whose drop changes
        slowly over 25 um, so a window would average about 1.92% against the
@@ -112,16 +129,16 @@ models or scripts named below exists yet, and each row says so.
      - serious
      - At most 1.5% to the bumps and M5 to M9, the rest to rails and vias.
        Corrected again in row 20.
-     - ``scripts/ir_check.py`` on the sign-off run's voltage map (not written
-       yet)
+     - ``scripts/ir_check.py``, written, not yet run on the layout. The
+       sign-off IR run has not produced a result yet.
    * - 11
      - With bumps assigned to rails by column, the west edge lay 75 um from
        the nearest VSS bump and the east edge, under the lanes' logic, 65 um
        from VDD. The worst drop factor was about twice the interior one.
      - serious
      - A checkerboard, VDD where i + j is even.
-     - sign-off IR run with the bump feed points, ``scripts/ir_check.py`` (not
-       written yet)
+     - sign-off IR run with the bump feed points (no result yet),
+       ``scripts/ir_check.py``, written, not yet run on the layout
    * - 12
      - The lanes' logic did not fit around the banks. The FIFOs alone needed
        more than the 3,600 um2 beside the bank columns, carrying the bank row
@@ -130,29 +147,35 @@ models or scripts named below exists yet, and each row says so.
      - The bank is read at edge 8 so that two stages carry the row, the FIFO
        has six entries, the cell area estimate is 13,000 to 14,000 um2, and the
        east region is sized from the measured cell area.
-     - first placement's utilization and congestion by region,
-       ``scripts/check_floorplan.py`` (not written yet)
+     - first placement at 66.0% of the rows, whose scratch global route used
+       42% of the routing, and ``scripts/check_floorplan.py``, which passes on
+       it. Utilization and congestion were not measured by region.
    * - 13
      - The ``clk_ring`` chain, a few hundred flops, cannot be balanced within
        10% against ``clk_core`` chains of about 1,300 flops.
      - major
      - Only the 15 ``clk_core`` chains are balanced, and the ring chain's
        length is stated on its own.
-     - ``scripts/check_floorplan.py`` (not written yet)
+     - ``scripts/check_floorplan.py`` on the first placement, which passes with
+       15 ``clk_core`` chains of 1,349 to 1,350 flops and a ring chain of 77.
+       ``tests/scan_shift_tb.sv`` is written, not yet run on the layout.
    * - 14
      - The logic budget per cycle, 620 ps, left out OCV on data and clock
        paths.
      - minor
      - About 585 ps.
-     - placed timing at SS (not run yet)
+     - placed timing at SS, -14.8 ps in the first placement, and -7.4 ps at SS
+       after the ECO stage of the first routed run. Not met yet.
    * - 15
      - The bank forwarding was stated with the wrong offsets, as reads one and
        three cycles ahead of the writes.
      - minor
      - Read at edge 8, written at edge 11, forwarded one event deep at
        edge 11.
-     - ``model/overlay_pipeline.m``, ``+test=hazards`` with back-to-back
-       updates of both legs of one spread (not written yet)
+     - ``+test=hazards`` cases "two legs of one spread back to back, back to
+       the first ladder" and "two legs of one spread back to back, second
+       leaving the first result", ``+test=review`` case "both legs of one
+       spread back to back"
    * - 16
      - Own orders reached the arbiter without the tag lookup, ahead of older
        acknowledges. Order A on tag 9 (leg 4, bid 100 x 20) is acknowledged,
@@ -163,9 +186,11 @@ models or scripts named below exists yet, and each row says so.
      - Own orders and acknowledges pass the tag unit in the order their ports
        accepted them, the acknowledge first on a shared edge. An own order on a
        tag in use is dropped and counted.
-     - ``+test=acks`` with a tag reused on the edge of its acknowledge and an
-       order on a tag in use, ``model/tag_messages.m``,
-       ``model/overlay_pipeline.m`` (not written yet)
+     - ``+test=review`` case "tag reused on the edge of its acknowledge",
+       ``+test=acks`` cases "acknowledge and order of one tag on one edge" and
+       "order on a tag in use", ``model/tag_messages.m``,
+       ``model/overlay_pipeline.m`` (its variant with the own order first on a
+       tie fails as intended)
    * - 17
      - A lane has sent the implied bid (60, 10), (59, 15) for spread 3. The
        host loads spread 3 again, and the fan-out write clears its bank entry.
@@ -175,7 +200,8 @@ models or scripts named below exists yet, and each row says so.
      - serious
      - A fan-out write leaves the bank as it is, so the bank holds what the
        trigger logic last received.
-     - ``+test=ring``, a spread loaded again and then emptied (not written yet)
+     - ``+test=review`` cases "spread loaded again, then emptied" and "spread
+       loaded again during traffic, then emptied"
    * - 18
      - Handshake outputs from asynchronous-reset flops fall at any time in the
        cycle when a reset asserts, so a running neighbour can sample
@@ -185,8 +211,10 @@ models or scripts named below exists yet, and each row says so.
      - serious
      - Handshake outputs are ordinary flops cleared by ``port_rst`` one cycle
        before ``logic_rst``. They change only on clock edges and are scanned.
-     - ``+test=reset_core`` and ``+test=reset_ring``, placed timing at SS and
-       FF (not written or run yet)
+     - ``+test=reset_core`` case "core reset in mid-traffic",
+       ``+test=reset_ring`` cases "ring reset N edges into a fan-out write",
+       and the first routed run after its ECO stage, hold at FF +4.0 ps and
+       setup at SS -7.4 ps (not met yet)
    * - 19
      - A ring reset during a fan-out write clears the held register while the
        core reads leg, lane and entry from it after the synchronized request.
@@ -194,7 +222,8 @@ models or scripts named below exists yet, and each row says so.
      - serious
      - The core copies the held command into a ``clk_core`` register as soon
        as the synchronized request rises, and works only from the copy.
-     - ``+test=reset_ring`` with the reset in mid-command (not written yet)
+     - ``+test=reset_ring`` cases "ring reset N edges into a fan-out write",
+       with N of 3, 6, 7, 8 and 10
    * - 20
      - The revised split gave 1.5% to the bumps and M5 to M9 and 0.9% to the
        rails and vias. That meets the node limit (2.4% at virus power), but a
@@ -204,5 +233,32 @@ models or scripts named below exists yet, and each row says so.
      - Grid sized for 1.2% in the bumps and M5 to M9 and at most 0.8% peak in
        rails and vias, a window average of about 1.73% and a worst node of
        2.0%.
-     - ``scripts/ir_check.py`` on the sign-off run, node and window (not
-       written yet)
+     - ``scripts/ir_check.py``, node and window, written, not yet run on the
+       layout. The sign-off IR run has not produced a result yet.
+   * - M1
+     - A tag reused before the block accepted the previous answer. Tag 7 holds
+       an order on leg A in flight, and the gateway sends tag 7 again (leg B,
+       200, +5) before the block has accepted the acknowledge of the first
+       order. The block drops the second order although the exchange has it,
+       and later drops the exchange's answer to it, so its 5 lots never show
+       in the books.
+     - major
+     - A rule for the sources in the interface specification, section
+       "Ordering where requests meet". The gateway must not send a tag again
+       until the ``ack`` port has accepted the answer to its previous order,
+       and ``order_dropped`` counts a breach. No RTL change.
+     - ``+test=acks`` case "order on a tag in use" for the dropped order. The
+       dropped answer to it has no bench case yet.
+       ``model/tag_messages.m`` (its early reuse variant fails as intended)
+   * - M2
+     - A repeated answer after reuse. A repeated reject of tag 7 is accepted
+       after a new order on leg B has taken the tag. The block takes it as the
+       new order's answer and clears its 5 lots in flight, and the real
+       acknowledge is then dropped.
+     - major
+     - A rule for the sources in the interface specification, section
+       "Ordering where requests meet". A repeat is dropped only while its tag
+       is free, so the session must send exactly one answer per order. No RTL
+       change.
+     - no bench case yet. ``model/tag_messages.m`` (its late repeat variant
+       fails as intended)

@@ -243,13 +243,15 @@ Scan
 Every flop is a scan flop, the handshake outputs and synchronizers included.
 Of the 16 chains, 15 hold the ``clk_core`` flops and are balanced within 10% of
 each other. One holds the ring node's ``clk_ring`` flops, and its length is
-stated on its own, because a few hundred flops cannot be balanced against the
-core chains. No chain crosses a clock, and no lockup latch is needed. The chains
+stated on its own, because its few flops cannot be balanced against the core
+chains. No chain crosses a clock, and no lockup latch is needed. The chains
 are stitched by location after the first global placement.
 
 The lengths are planned from about 21,000 flops in all, until synthesis counts
 them. We expect about 200 in the ``clk_ring`` chain, which leaves about 20,800
 for 15 chains of about 1,390, the longest at most 1.1 times the shortest.
+These are the plan's estimates. The chains of the first placement are in
+section Measured figures.
 
 Floorplan
 ---------
@@ -408,17 +410,34 @@ share this rate.
 Measured figures
 ----------------
 
-The cell count of each unit, the die outline and the scan chain lengths will
-come from the first synthesis and placement, and replace the estimates above.
-The plan counts about 86,000 cells and 21,000 flops in all.
+The plan counted about 86,000 cells and 21,000 flops in all. The first
+synthesis at full size gave 67,312 cells and 20,324 flops, with 9,556 um2 of
+cells before scan. With ``LANES`` allowed from 3 to 6, six is the nearest to
+86,000, so ``LANES`` stays 6. The first placement gave the outline for 11,827
+um2 of cells with scan flops at 66.0% of the rows, and stitched the chains.
+
+==========================  ======================  ======================  ================
+figure                      plan's estimate         measured                run
+==========================  ======================  ======================  ================
+cells in all                about 86,000            67,312                  first synthesis
+flops                       about 21,000            20,324                  first synthesis
+cells outside the lanes     about 14,000            9,604                   first synthesis
+cells in each lane          about 12,000            9,618                   first synthesis
+cell area before scan       not estimated           9,556 um2               first synthesis
+cell area with scan flops   13,000 to 14,000 um2    11,827 um2              first placement
+die outline                 about 295 x 197 um      295.06 x 196.83 um      first placement
+``clk_core`` chain length   about 1,390             15 of 1,349 to 1,350    first placement
+``clk_ring`` chain length   about 200               one of 77               first placement
+==========================  ======================  ======================  ================
+
+The first routed run gave these figures after its ECO stage. Setup at SS still
+misses by 7.4 ps, on lane 1's ``imp_data`` outputs and the lane FIFO count.
 
 ==========================  ======================  ================
-figure                      plan's estimate         measured
+figure                      target                  first routed run
 ==========================  ======================  ================
-cells outside the lanes     about 14,000            not measured yet
-cells in each lane          about 12,000            not measured yet
-cell area                   13,000 to 14,000 um2    not measured yet
-die outline                 about 295 x 197 um      not measured yet
-``clk_core`` chain length   about 1,390             not measured yet
-``clk_ring`` chain length   about 200               not measured yet
+setup at SS, per corner     0 ps or more            -7.4 ps
+hold at FF, per corner      0 ps or more            +4.0 ps
+router violations           none                    0
+SLVT share of cells         32% at most             10.2%
 ==========================  ======================  ================
