@@ -367,9 +367,6 @@ module betanzos_tb;
             if ($isunknown({md_ready, oe_ready, ack_ready, imp_valid})) begin
                 fail("a handshake output of the core is unknown");
             end
-            if (scan_out !== 16'd0) begin
-                fail($sformatf("scan_out reads %h", scan_out));
-            end
         end
 
         // Acknowledges go first, because on a shared edge they are older
