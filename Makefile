@@ -69,7 +69,7 @@ flow-gate: final
 flow-gate-case:
 	python3 scripts/flow_gate.py tests/cases/flow_gate --pending tests/cases/flow_gate/pending; test $$? -eq 1
 
-ci: bench place early check-floorplan final flow-gate equivalence xcheck
+ci: bench place early check-floorplan final flow-gate equivalence-final xcheck
 
 # Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
 # command, then the project's own checks on the same layout
