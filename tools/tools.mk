@@ -221,3 +221,35 @@ scan-sim-case:
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SCAN_NETLIST=tests/cases/scan_broken_chains.v \
 	    SCAN_DIR=build/scan_sim_case SCAN_MAX_LENGTH=64
 	grep -q 'SCAN SHIFT FAIL: 2 of 16 chains' build/scan_sim_case/scan_sim.log
+
+# Equivalence of the flow's last netlist with the RTL, in functional mode:
+# scan_en held low, and the scan outputs taken off both designs since the RTL
+# drives them low and the layout drives them from the chains.
+EQ_FINAL_DIR = $(realpath build)/flow/eq_final
+EQ_FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: equivalence-final
+equivalence-final: $(EQ_FINAL_NETLIST)
+	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
+	$(GATESYN) ref --top betanzos --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBRARIES)) \
+	    --remove-port scan_out -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES)
+	sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' \
+	    -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(EQ_FINAL_NETLIST) > $(EQ_FINAL_DIR)/in/net.v
+	grep -q '^ wire \[15:0\] scan_out;$$' $(EQ_FINAL_DIR)/in/net.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'betanzos'" \
+	    "verilog_design2_top: 'betanzos'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBRARIES),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk_core', 'clk_ring']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "budget_wall_s: 1800" \
+	    "report_json: 'report.json'" \
+	    > $(EQ_FINAL_DIR)/job.yaml
+	cd $(EQ_FINAL_DIR) && $(EQCHECK) --config job.yaml
