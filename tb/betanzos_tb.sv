@@ -1288,6 +1288,74 @@ module betanzos_tb;
             wait_quiet();
         end
 
+        // Own events pass in port order, so records are predicted exactly
+        start_case("own events on one leg and side, 1 to 8 edges apart");
+        for (int gap = 1; gap <= 8; gap++) begin
+            for (int parity = 0; parity < 2; parity++) begin
+                int tag;
+                int price1;
+                int price2;
+                start = soon();
+                if ((start & 1) != parity) begin
+                    start++;
+                end
+                tag = 100 + 10 * gap + 5 * parity;
+                price1 = best_price(5, 0);
+                price2 = model.market[5][0][95:64];
+                send_order(tag, 5, 0, price1, 3, 0, 0, start);
+                if (gap >= 2) begin
+                    // another leg in between
+                    send_order(tag + 4, 6, 0, best_price(6, 0), 2, 0, 0, start + 1);
+                end
+                send_order(tag + 1, 5, 0, price1, 4, 0, 0, start + gap);
+                if (gap >= 2) begin
+                    send_ack(tag + 4, 1'b1, 0, 0, start + gap + 1);
+                end
+                send_ack(tag, 1'b1, 0, 0, start + 2 * gap);
+                send_order(tag + 2, 5, 0, price2, 5, 0, 0, start + 3 * gap);
+                send_ack(tag + 1, 1'b1, 0, 0, start + 4 * gap);
+                send_ack(tag + 2, 1'b0, 0, 0, start + 5 * gap);
+                send_order(tag + 3, 5, 0, price2, -5, 0, 0, start + 6 * gap);
+                send_ack(tag + 3, 1'b0, 0, 0, start + 7 * gap);
+                wait_quiet();
+            end
+        end
+
+        start_case("market update and own events on one leg and side, 0 to 8 edges apart");
+        for (int gap = 0; gap <= 8; gap++) begin
+            for (int parity = 0; parity < 4; parity++) begin
+                int tag;
+                start_loose();
+                levels = model.market[2][1];
+                start = soon();
+                if ((start & 1) != (parity & 1)) begin
+                    start++;
+                end
+                tag = 190 + 4 * gap + parity;
+                if (parity < 2) begin
+                    send_order(tag, 2, 1, levels[31:0], 2 + gap, 0, 0, start);
+                    if (gap >= 2) begin
+                        send_market(5, 1, moving_ladder(5, 1, 300 + 4 * gap + parity), start + 1);
+                    end
+                    send_market(2, 1, ladder(levels[31:0], levels[63:32] + 1 + parity,
+                                             levels[95:64], levels[127:96] + gap), start + gap);
+                    send_ack(tag, parity, 0, 0, start + 2 * gap);
+                end else begin
+                    send_market(2, 1, ladder(levels[31:0], levels[63:32] + 3 + parity,
+                                             levels[95:64], levels[127:96] + gap), start);
+                    if (gap >= 2) begin
+                        send_order(tag, 6, 1, best_price(6, 1), 1, 0, 0, start + 1);
+                        send_ack(tag, 1'b1, 0, 0, start + 2);
+                    end
+                    send_order(tag + 30, 2, 1, levels[31:0], 4 + gap, 0, 0, start + gap);
+                    send_market(2, 1, ladder(levels[31:0], levels[63:32] + 7, levels[95:64],
+                                             levels[127:96] + gap + 1), start + 2 * gap);
+                    send_ack(tag + 30, parity & 1, 0, 0, start + 3 * gap);
+                end
+                end_loose();
+            end
+        end
+
         start_case("own orders back to back on one leg and side");
         for (int index = 0; index < 4; index++) begin
             send_order(90 + index, 4, 1, best_price(4, 1), 1 + index);
@@ -1406,6 +1474,71 @@ module betanzos_tb;
     task automatic test_limits();
         load_group(0, 8, 0);
         fill_group(0, 8, 0);
+
+        // Lane k pairs leg 0 (buy) with leg k + 1 (sell): level 1 and 2 of
+        // both implied sides at, one past and one inside each limit
+        start_case("saturation on every lane");
+        for (int phase = 0; phase < 6; phase++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                int sell_leg;
+                int k;
+                sell_leg = lane + 1;
+                k = lane + 1;
+                case (phase)
+                    0: begin
+                        send_market(sell_leg, 1, ladder(-k, 10, -100 * k, 10));
+                        send_market(sell_leg, 0, ladder(-5 - k, 10, 32'h8000_0000 + k, 10));
+                    end
+                    1: begin
+                        send_market(sell_leg, 1, ladder(k - 1, 10, -15 + k - 1, 10));
+                        send_market(sell_leg, 0, ladder(k - 1, 10, k - 2, 10));
+                    end
+                    2: begin
+                        send_market(sell_leg, 1, ladder(k, 10, 32'h7FFF_FFFF - k + 1, 10));
+                        send_market(sell_leg, 0, ladder(32'h7FFF_FFF0 + k, 10, k, 10));
+                    end
+                    3: begin
+                        send_market(sell_leg, 1, ladder(1 - k, 10, 6 - k, 10));
+                        send_market(sell_leg, 0, ladder(32'h7FFF_FFFF - k + 1, 10, 32'h7FFF_FFFF, 10));
+                    end
+                    4: begin
+                        send_market(sell_leg, 1, ladder(-k, 10, k, 10));
+                        send_market(sell_leg, 0, ladder(-k, 10, k, 10));
+                    end
+                    default: begin
+                        send_market(sell_leg, 1, ladder(k, 10, -k, 10));
+                        send_market(sell_leg, 0, ladder(k, 10, -k, 10));
+                    end
+                endcase
+            end
+            case (phase)
+                0: begin
+                    send_market(0, 0, ladder(32'h7FFF_FFFF, 10, 32'h7FFF_FFF0, 10));
+                    send_market(0, 1, ladder(32'h7FFF_FFFF, 10, 32'h7FFF_FFFE, 10));
+                end
+                1: begin
+                    send_market(0, 0, ladder(32'h7FFF_FFFF, 10, 32'h7FFF_FFF0, 10));
+                    send_market(0, 1, ladder(32'h7FFF_FFFF, 10, 32'h7FFF_FFFE, 10));
+                end
+                2: begin
+                    send_market(0, 0, ladder(32'h8000_0000, 10, 32'h8000_0005, 10));
+                    send_market(0, 1, ladder(32'h8000_0003, 10, 32'h8000_0000, 10));
+                end
+                3: begin
+                    send_market(0, 0, ladder(32'h8000_0000, 10, 32'h8000_0005, 10));
+                    send_market(0, 1, ladder(0, 10, -1, 10));
+                end
+                4: begin
+                    send_market(0, 0, ladder(32'h7FFF_FFFF, 10, 32'h8000_0000, 10));
+                    send_market(0, 1, ladder(32'h7FFF_FFFF, 10, 32'h8000_0000, 10));
+                end
+                default: begin
+                    send_market(0, 0, ladder(32'h8000_0000, 10, 32'h7FFF_FFFF, 10));
+                    send_market(0, 1, ladder(32'h8000_0000, 10, 32'h7FFF_FFFF, 10));
+                end
+            endcase
+            wait_quiet();
+        end
 
         // Lane 0 pairs leg 0 (buy) with leg 1 (sell), and leg 2 with leg 3
         start_case("saturation at the top");
@@ -1617,6 +1750,145 @@ module betanzos_tb;
                 fail("fan-out write waited more than 16 cycles for its issue slot");
             end
         end
+        end_loose();
+
+        // Spread 50 changes roles in lanes 0 to 4 while updates alternate
+        // between leg 8 and legs 0 to 3, with own orders on both
+        start_case("fan-out writes between events on their leg and on others");
+        start_loose();
+        fork
+            begin
+                int step;
+                step = 0;
+                traffic_stop = 1'b0;
+                while (!traffic_stop) begin
+                    @(posedge clk_core);
+                    if (md_queue.size() < 3) begin
+                        int leg;
+                        int side;
+                        leg = (step % 2 == 0) ? 8 : step / 2 % 4;
+                        side = step / 4 % 2;
+                        step++;
+                        send_market(leg, side, moving_ladder(leg, side, 1200 + step));
+                    end
+                    if (oe_queue.size() < 2 && random_below(100) < 40) begin
+                        int leg;
+                        int side;
+                        leg = (random_below(2) == 0) ? 8 : random_below(4);
+                        side = random_below(2);
+                        send_order(200 + random_below(16), leg, side, best_price(leg, side),
+                                   random_range(1, 12));
+                    end
+                    if (ack_queue.size() < 2 && random_below(100) < 40) begin
+                        send_ack(200 + random_below(16), random_below(2));
+                    end
+                end
+            end
+            begin
+                wait_core_edges(40);
+                for (int lane = 0; lane < LANES - 1; lane++) begin
+                    fanout_write(8, lane, make_entry(50, 10, 1'b1));
+                    fanout_write(10, lane, make_entry(50, 8, 1'b0));
+                end
+                ring_sync();
+                wait_core_edges(80);
+                traffic_stop = 1'b1;
+            end
+        join
+        end_loose();
+        for (int leg = 0; leg < 12; leg++) begin
+            if (leg < 4 || leg >= 8) begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    fanout_check(leg, lane);
+                end
+            end
+        end
+        send_market(8, 0, moving_ladder(8, 0, 1500));
+        send_market(10, 1, moving_ladder(10, 1, 1501));
+        wait_quiet();
+
+        // Market updates, own orders and the ring command all waiting: the
+        // command must still get a slot within 16 cycles
+        start_case("ring command beside waiting updates and own orders");
+        start_loose();
+        fork
+            begin
+                int tag;
+                int step;
+                tag = 0;
+                step = 0;
+                traffic_stop = 1'b0;
+                while (!traffic_stop) begin
+                    @(posedge clk_core);
+                    if (md_queue.size() < 3) begin
+                        int leg;
+                        int side;
+                        leg = (step % 5 == 4) ? 9 + 2 * (step / 5 % 2) : step % 8;
+                        side = step / 3 % 2;
+                        step++;
+                        send_market(leg, side, moving_ladder(leg, side, 1600 + step));
+                    end
+                    if (oe_queue.size() < 3) begin
+                        int leg;
+                        int side;
+                        leg = random_below(8);
+                        side = random_below(2);
+                        send_order(tag, leg, side, best_price(leg, side), random_range(1, 9));
+                        send_ack(tag, random_below(2), oe_count + oe_queue.size());
+                        tag = (tag + 1) % 32;
+                    end
+                end
+            end
+            begin
+                int md_before;
+                int oe_before;
+                longint write_ring_edge;
+                longint waited;
+                bit taken;
+                bit has_data;
+                bit [15:0] data;
+                wait_core_edges(100);
+                md_before = md_count;
+                oe_before = oe_count;
+                for (int trial = 0; trial < 6; trial++) begin
+                    if (!(md_valid && oe_valid)) begin
+                        fail("bench: ports not all waiting beside the ring command");
+                    end
+                    fanout_write(trial % 2 ? 11 : 9, trial / 2,
+                                 make_entry(51 + trial / 2, trial % 2 ? 9 : 11, trial % 2));
+                    write_ring_edge = ring_edge;
+                    taken = 1'b0;
+                    while (!taken && ring_edge - write_ring_edge < 200) begin
+                        ring_idle(1);
+                        ring_command(4'd4, 8'd6, 8'd0, 16'h0000, taken);
+                    end
+                    waited = ring_edge - write_ring_edge;
+                    if (trial == 0) begin
+                        $display("  next frame taken %0d ring cycles after the fan-out write",
+                                 waited);
+                    end
+                    if (!taken || waited > 40) begin
+                        fail($sformatf("next frame taken %0d ring cycles after a fan-out write beside waiting ports",
+                                       waited));
+                    end
+                    has_data = 1'b0;
+                    for (int attempt = 0; attempt < 20 && !has_data; attempt++) begin
+                        ring_fetch(has_data, data);
+                    end
+                    if (!has_data || data != 16'(LANES)) begin
+                        fail($sformatf("status read behind a fan-out write gave %0d (data %0d)",
+                                       data, has_data));
+                    end
+                end
+                wait_core_edges(200);
+                $display("  %0d updates and %0d own orders taken beside the ring commands",
+                         md_count - md_before, oe_count - oe_before);
+                if (oe_count - oe_before < (md_count - md_before) / 4) begin
+                    fail("own orders starved beside market updates and ring commands");
+                end
+                traffic_stop = 1'b1;
+            end
+        join
         end_loose();
 
         start_case("ring commands under full-rate traffic");
@@ -1906,6 +2178,105 @@ module betanzos_tb;
         end
     endtask
 
+    // Ring reset in the middle of a read. Whether the core copied it or not,
+    // the next command after the reset returns its own data only.
+    task automatic ring_reset_read_trial(input int trial);
+        int assert_edge;
+        bit taken;
+        bit has_data;
+        bit [15:0] data;
+        bit [15:0] expected;
+        bit [15:0] old_data;
+        bit [47:0] back;
+        bit [7:0] old_control;
+        bit [7:0] old_argument0;
+        bit [7:0] old_argument1;
+        bit [3:0] new_command;
+        bit [7:0] new_argument0;
+        bit [7:0] new_argument1;
+
+        assert_edge = 3 + trial % 4 * 2 + trial / 4;
+        // Lane 2 pairs leg 3 with leg 1 and leg 5 with leg 7
+        case (trial % 3)
+            0: begin
+                old_control = 8'h02;
+                old_argument0 = 8'd3;
+                old_argument1 = 8'd2;
+                old_data = model.fanout[3][2];
+                new_command = 4'd4;
+                new_argument0 = 8'd6;
+                new_argument1 = 8'd0;
+                expected = 16'(LANES);
+            end
+            1: begin
+                old_control = 8'h04;
+                old_argument0 = 8'd6;
+                old_argument1 = 8'd0;
+                old_data = 16'(LANES);
+                new_command = 4'd2;
+                new_argument0 = 8'd5;
+                new_argument1 = 8'd2;
+                expected = model.fanout[5][2];
+            end
+            default: begin
+                old_control = 8'h04;
+                old_argument0 = 8'd6;
+                old_argument1 = 8'd0;
+                old_data = 16'(LANES);
+                new_command = 4'd4;
+                new_argument0 = 8'd5;
+                new_argument1 = 8'd0;
+                expected = model.status(5);
+            end
+        endcase
+        start_case($sformatf("ring reset %0d edges into a %s", assert_edge,
+                             old_control == 8'h02 ? "fan-out read" : "status read"));
+        fork
+            ring_frame(make_frame(8'd0, old_control, old_argument0, old_argument1, 16'h0000), back);
+            begin
+                repeat (assert_edge) begin
+                    @(posedge clk_ring);
+                end
+                #0.7;
+                ring_reset_assert();
+            end
+        join
+        ring_idle(2);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_release_edge = ring_edge;
+        ring_idle(3);
+        ring_command(new_command, new_argument0, new_argument1, 16'h0000, taken);
+        if (!taken) begin
+            fail("read starting on the fourth edge after the ring reset not taken");
+        end
+        has_data = 1'b0;
+        for (int attempt = 0; attempt < 20 && !has_data; attempt++) begin
+            ring_fetch(has_data, data);
+        end
+        if (!has_data || data != expected) begin
+            fail($sformatf("read after a ring reset gave %h (data %0d), expected %h, the old read %h",
+                           data, has_data, expected, old_data));
+        end
+        ring_idle(30);
+        ring_fetch(has_data, data);
+        if (has_data) begin
+            fail($sformatf("read data %h held again after the new read was fetched", data));
+        end
+        if (new_command == 4'd2) begin
+            void'(model.fanout_read(5, 2));
+        end
+        // The old fan-out read took an event number only if the core copied it
+        status_read(0, data);
+        if (old_control == 8'h02 && data == 16'(model.issued + 1)) begin
+            $display("  the core had copied the fan-out read");
+            void'(model.fanout_read(3, 2));
+        end else if (data != 16'(model.issued)) begin
+            fail($sformatf("issued reads %0d after a ring reset in mid-read, expected %0d", data,
+                           16'(model.issued)));
+        end
+    endtask
+
     task automatic test_reset_ring();
         load_group(0, 8, 0);
         fill_group(0, 8, 0);
@@ -1920,6 +2291,9 @@ module betanzos_tb;
             end
         join
         end_loose();
+        for (int trial = 0; trial < 9; trial++) begin
+            ring_reset_read_trial(trial);
+        end
         check_counters();
     endtask
 
