@@ -68,9 +68,11 @@ foreach bterm [$block getBTerms] {
     if {$buffered} {
         continue
     }
+    # Names without brackets, which the power analysis cannot match in SPEF
+    regsub {^scan_in\[([0-9]+)\]$} [$bterm getName] {scan_in_\1} stem
     set loads [$net getITerms]
-    set buffer [odb::dbInst_create $block $buffer_master "[$bterm getName]_buffer"]
-    set buffered_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "${stem}_buffer"]
+    set buffered_net [odb::dbNet_create $block "${stem}_buffered"]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $buffered_net

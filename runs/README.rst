@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a short record in this folder. The table
 lists every such run of the full design (LANES = 6), newest last. Setup is
 at SS with the parasitics of the stage, hold at FF, and area is standard-cell
-area without macros.
+area without macros. Runs 4 and 5 are the flow's own per-corner timing; run 6
+is the sign-off command's slack check on the layout of run 5.
 
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)  record
@@ -12,4 +13,7 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 1    8da7650     synthesis    +1        0          n/a       n/a       n/a    9,556       ``synthesis.rst``
 2    b085a71     placement    -216      -109,000   n/a       n/a       n/a    n/a         ``placement.rst``
 3    b085a71     placement    -14.8     -97.8      -6.5      0 (est.)  n/a    12,650      ``placement.rst``
+4    04fac8f     route        -16.5     -36.7      -1.6      0         0      14,794      ``routing.rst``
+5    4878d4c     ECO          -7.4      -18.2      +4.0      0         0      14,977      ``routing.rst``
+6    4878d4c     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-1.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
