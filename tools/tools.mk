@@ -66,6 +66,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
 
+# The final netlist comes with the GDS merge
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
+	test -f $@
+
 .PHONY: cts grt route final
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
