@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan outline power-sources ir-check-case flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -42,6 +42,13 @@ $(PLACED_DEF):
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef)
+
+# The same check on a copy with every LVT cell made SLVT must fail
+check-floorplan-case: $(PLACED_DEF)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(PLACED_DEF) > build/all_slvt.def
+	python3 scripts/check_floorplan.py build/all_slvt.def --netlist $(SYNTH_NETLIST) \
+	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef) | tee build/all_slvt.log; \
+	    test $${PIPESTATUS[0]} -eq 1 && grep -q '^FAIL  SLVT share' build/all_slvt.log
 
 # Outline from the synthesized cell area, and the bump feed points
 outline: $(SYNTH_NETLIST)

@@ -15,6 +15,7 @@ UTILIZATION_TOLERANCE = 0.01
 HALO_X = 0.54
 HALO_Y = 0.27
 ROW_MIN_WIDTH = 14.0
+SLVT_SHARE = 0.32
 CORE_CHAINS = 15
 CHAIN_SPREAD = 1.10
 
@@ -358,6 +359,18 @@ def check_chains(checks, design, stage):
                   f"clk_ring {len(chains[CORE_CHAINS])}; no chain ends on a synchronizer's first stage")
 
 
+def check_vt(checks, design):
+    # Share of standard cells, fill and taps aside
+    counted = [master for master, _ in design["cells"].values()
+               if "_ASAP7_75t_" in master and not master.startswith(("FILLER", "TAPCELL", "DECAP"))]
+    if not counted:
+        raise CannotRun("no standard cells in the DEF")
+    slvt = sum(1 for master in counted if master.endswith("_ASAP7_75t_SL"))
+    share = slvt / len(counted)
+    checks.result("SLVT share", share <= SLVT_SHARE,
+                  f"{slvt} of {len(counted)} cells, {100 * share:.1f}% (at most {100 * SLVT_SHARE:.0f}%)")
+
+
 def check_layers(checks, design, config, pdn):
     problems = []
     if make_setting(config, "MIN_ROUTING_LAYER") != "M2" or make_setting(config, "MAX_ROUTING_LAYER") != "M7":
@@ -399,6 +412,7 @@ def main():
         check_pins(checks, design)
         check_macros(checks, design, sizes)
         check_chains(checks, design, args.stage)
+        check_vt(checks, design)
         check_layers(checks, design, args.config, args.pdn)
     except (CannotRun, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"ERROR floorplan check could not run: {error}")
