@@ -17,3 +17,9 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 5    4878d4c     ECO          -7.4      -18.2      +4.0      0         0      14,977      ``routing.rst``
 6    4878d4c     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-1.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
+
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/betanzos.toml --record``) and holds the figures that its check
+``record`` compares with each later run. It was first written from the size
+and placement checks of the ECO layout, so it holds the cell count and the
+areas only.

@@ -51,6 +51,13 @@ The parasitics and power errors have one cause. The ECO stage buffers each
 (``scan_in[0]_buffer``), which the extraction and the power analysis do not
 match. The ECO stage now names them ``scan_in_0_buffer`` and so on.
 
+The DRC deck ran on 120 of the die's 600 windows and found nothing beyond the
+14 rules that stock blocks break too. The ``record`` check failed because
+``runs/signoff.csv`` did not exist yet. A later ECO with the repair's area
+trade widened (one percent of the period worth 20 times its area) stopped on
+the same paths, at -8.4 ps by the flow's own timing against -7.4 ps before, and
+was not kept.
+
 The scan shift run on the same netlist (``make scan-sim``) passed all 16
 chains, 15 of 1,349 to 1,350 flops and one of 77, and the equivalence check
 of the ECO netlist against the RTL (``make equivalence-final``) ended
