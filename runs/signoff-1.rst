@@ -14,6 +14,10 @@ lock, design      pass
 placement, size   pass         67,262 synthesized cells (172,000 allowed)
 grid, macros      pass
 lvs, routing      pass         no router marker, no open or short
+drc               pass         120 of 600 windows; only the stock blocks' rules marked
+goals             pass         latency 12 cycles, 675 M events/s, 4,050.2 M spreads/s
+bench             fail         reset_ring on the bench of the run's start; all twelve runs
+                               pass with the bench of commit d7541aa
 equiv, rtl        pass         compared with scan_en at 0, scan outputs left out
 electrical        pass
 corners, clocks   pass
