@@ -175,7 +175,10 @@ proc drive_port {port net} {
     if {$buffer eq ""} {
         set port_net [odb::dbNet_create $block $port]
         $bterm connect $port_net
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port}_buffer"]
+        # Named without brackets, which the power and parasitics tools
+        # would read as a bus bit
+        set stem [string map {\[ _ \] {}} $port]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${stem}_buffer"]
         [$buffer findITerm Y] connect $port_net
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
