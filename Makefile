@@ -56,7 +56,7 @@ outline: $(SYNTH_NETLIST)
 	    --lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 power-sources: $(PLACED_DEF)
-	python3 flow/power_sources.py $(PLACED_DEF) --update signoff/betanzos.toml
+	python3 flow/power_sources.py $(PLACED_DEF) --update signoff/betanzos.design.toml
 
 # Layout picture; drawn at 0.25 um a pixel so that cells show, then shrunk
 doc/layout_placed.png: $(PLACED_DEF)
