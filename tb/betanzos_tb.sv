@@ -1255,8 +1255,10 @@ module betanzos_tb;
         send_market(1, 0, ladder(203, 50, 201, 60));
         wait_quiet();
 
+        // An own event issues five or six edges after its port takes it, so
+        // gaps of 6 and 7 bring the update in just behind its issue slot.
         start_case("own order then market update on one leg");
-        for (int gap = 0; gap < 5; gap++) begin
+        for (int gap = 0; gap < 9; gap++) begin
             start_loose();
             levels = model.market[2][0];
             start = soon();
@@ -1470,6 +1472,19 @@ module betanzos_tb;
         check_counters();
     endtask
 
+    // Updates that change a spread in every lane of a group of eight legs,
+    // one record per lane each
+    task automatic full_rate_updates(input int count, input int first_step);
+        for (int step = 0; step < count; step++) begin
+            int leg;
+            int side;
+            leg = step % 8;
+            side = (step / 8) % 2;
+            send_market(leg, side, moving_ladder(leg, side, first_step + step));
+        end
+        wait_quiet();
+    endtask
+
     // Limits
     task automatic test_limits();
         load_group(0, 8, 0);
@@ -1614,6 +1629,24 @@ module betanzos_tb;
         send_ack(38, 1'b0);
         wait_quiet();
         check_counters();
+
+        // About 36,000 records set bit 15 of the records counter, and 5,000
+        // more updates take it past 65,535
+        start_case("records counter past 32,768");
+        full_rate_updates(6000, 3000);
+        $display("  %0d records", received_count);
+        if (received_count < 32768 || received_count >= 65536) begin
+            fail($sformatf("bench: %0d records, not between 32,768 and 65,535", received_count));
+        end
+        check_counters();
+
+        start_case("records counter wrapped");
+        full_rate_updates(5000, 9000);
+        $display("  %0d records", received_count);
+        if (received_count < 65536) begin
+            fail($sformatf("bench: %0d records, not past 65,535", received_count));
+        end
+        check_counters();
     endtask
 
     task automatic expect_status(input int number, input bit [15:0] expected);
@@ -1658,6 +1691,14 @@ module betanzos_tb;
             end
         end
         fanout_check(0, 5);
+
+        // The fan-out reads take the issue slot before each own event
+        start_case("own events right after a fan-out read, market port idle");
+        send_order(170, 1, 0, best_price(1, 0), 4);
+        wait_quiet();
+        fanout_check(2, 1);
+        send_ack(170, 1'b0);
+        wait_quiet();
 
         start_case("commands that are not taken");
         for (int command = 5; command < 16; command += 5) begin
@@ -2277,6 +2318,78 @@ module betanzos_tb;
         end
     endtask
 
+    // Ring reset while a fan-out read waits in the core for an issue slot.
+    // Lane 2 is held until its queue stops the issue, so the core keeps the
+    // old read through the reset and past the next read's arrival. The next
+    // read must still return its own entry, after the old one has issued.
+    task automatic ring_reset_held_read();
+        bit taken;
+        bit has_data;
+        bit [15:0] data;
+        bit [15:0] old_entry;
+        bit [15:0] new_entry;
+        int stalled;
+        int waited;
+
+        start_case("ring reset while a fan-out read waits behind a held lane");
+        old_entry = model.fanout[3][2];
+        new_entry = model.fanout[5][2];
+        if (old_entry == new_entry) begin
+            fail("bench: the two fan-out entries read are equal");
+        end
+        start_loose();
+        ready_mode[2] = 0;
+        for (int step = 0; step < 20; step++) begin
+            send_market(step % 8, (step / 8) % 2, moving_ladder(step % 8, (step / 8) % 2, 2000 + step));
+        end
+        stalled = 0;
+        waited = 0;
+        while (stalled < 20 && waited < 2000) begin
+            @(posedge clk_core);
+            waited++;
+            stalled = (md_valid && !md_ready) ? stalled + 1 : 0;
+        end
+        if (stalled < 20) begin
+            fail("bench: the issue did not stop behind the held lane");
+        end
+
+        ring_command(4'd2, 8'd3, 8'd2, 16'h0000, taken);
+        if (!taken) begin
+            fail("fan-out read not taken by an idle node");
+        end
+        void'(model.fanout_read(3, 2));
+        ring_idle(4);
+        ring_reset_assert();
+        ring_idle(5);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_release_edge = ring_edge;
+        ring_idle(3);
+        ring_command(4'd2, 8'd5, 8'd2, 16'h0000, taken);
+        if (!taken) begin
+            fail("fan-out read starting on the fourth edge after the ring reset not taken");
+        end
+        void'(model.fanout_read(5, 2));
+        ring_idle(4);
+        ready_mode[2] = 1;
+
+        has_data = 1'b0;
+        for (int attempt = 0; attempt < 40 && !has_data; attempt++) begin
+            ring_fetch(has_data, data);
+        end
+        if (!has_data || data != new_entry) begin
+            fail($sformatf("read after a ring reset gave %h (data %0d), expected %h, the old read %h",
+                           data, has_data, new_entry, old_entry));
+        end
+        end_loose();
+        // Both reads issued: the core completes the one it had copied
+        status_read(0, data);
+        if (data != 16'(model.issued)) begin
+            fail($sformatf("issued reads %0d after a read held across a ring reset, expected %0d",
+                           data, 16'(model.issued)));
+        end
+    endtask
+
     task automatic test_reset_ring();
         load_group(0, 8, 0);
         fill_group(0, 8, 0);
@@ -2294,6 +2407,7 @@ module betanzos_tb;
         for (int trial = 0; trial < 9; trial++) begin
             ring_reset_read_trial(trial);
         end
+        ring_reset_held_read();
         check_counters();
     endtask
 
