@@ -51,3 +51,32 @@ all seven targets. It was also seen to fail on a DEF with one macro flipped.
 
 .. image:: ../doc/layout_placed.png
    :width: 600
+
+Trial: slot tests ahead of the forwarding mux (withdrawn)
+----------------------------------------------------------
+
+The setup miss of the first whole sign-off run runs from the resting and
+in-flight ask macros' read data through the overlay's read mux into a 16-bit
+compare. A trial RTL moved the overlay's slot tests (hit, free, short and full)
+in front of the forwarding mux, one set for each read source, and selected
+their flags instead of the data. It was not committed, and these are its
+figures (synthesis, then ``make place`` at 8 threads; the committed RTL was
+placed again on the same machine and tool version as the baseline).
+
+==================================  ===============  ===============  ===============
+figure                              committed RTL    trial, new       trial, old
+                                                     outline          outline
+==================================  ===============  ===============  ===============
+cells after synthesis               67,312           67,958           67,958
+overlay cells                       5,718            6,356            6,356
+setup by synthesis's estimate       met              met, 1 ps        met, 1 ps
+WNS after placement repair (ps)     -41.3            -171.9           -143.9
+TNS after placement repair (ps)     -382             -22,745          -34,914
+==================================  ===============  ===============  ===============
+
+The trial's worst endpoints after placement were not in the overlay but in
+the lanes (clock gate enables from ``imp_ready``, the merge's first-level
+difference, ``held_count``), with lane 2's output registers spread across the
+die; the cause in global placement was not found in the time of this run.
+Since the outline made no difference, the trial was withdrawn, and the RTL
+and outline stay as committed. The 2.5 ps miss stays open in the pending list.
