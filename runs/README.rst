@@ -16,6 +16,7 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 4    04fac8f     route        -16.5     -36.7      -1.6      0         0      14,794      ``routing.rst``
 5    4878d4c     ECO          -7.4      -18.2      +4.0      0         0      14,977      ``routing.rst``
 6    4878d4c     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-1.rst``
+7    05d0f2f     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-2.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
