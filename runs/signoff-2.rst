@@ -66,3 +66,26 @@ farthest. The maps, at 1.25 times the virus power:
 Not run again here: the other checks of the whole run, which sign-off run 1
 made on the same RTL, outline and settings. A whole run on this layout is
 still to be made.
+
+Sustained workload
+------------------
+
+The same layout under the sustained workload, for its IR map only (not a
+sign-off configuration)::
+
+    signoff run signoff/betanzos-sustained.toml --only parasitics,power,ir -j 4
+
+It passed its three checks with 106.7 mW (``figures: power_mw=106.69``). The
+IR script (``python3 scripts/ir_check.py build/signoff/sustained1
+build/ir_maps sustained``), with the drops also scaled by 1.25::
+
+    rail  worst node  at (x, y) um      limit  worst window  window from (x, y) um   limit  result
+    VDD        2.48%  (3.6, 194.1)       3.0%         1.78%  (55, 0)                  2.2%  pass
+    VSS        2.12%  (3.6, 194.4)       3.0%         1.35%  (55, 10)                 2.2%  pass
+    IR CHECK PASS
+
+.. image:: ../doc/ir_sustained_VDD.png
+   :width: 600
+
+.. image:: ../doc/ir_sustained_VSS.png
+   :width: 600
