@@ -98,6 +98,33 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}[at_mean_arrival clk_ring] -min -60.0 [get_ports {scan_in[15]}]
 
+# Useful skew
+# The last setup misses are registers behind the SRAM read data, which sizing
+# no longer mends. Where a register's own outputs and its hold have slack to
+# spare, its clock pin gets a buffer of its own, so it captures one buffer
+# delay later.
+set skew_master BUFx2_ASAP7_75t_L
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 3.0] {
+    set data_pin [get_property $path_end endpoint]
+    set register [get_cells -of_objects $data_pin]
+    set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
+    set output_slack [get_property [get_pins -of_objects $register -filter "direction==output"] slack_max]
+    set hold_slack [get_property $data_pin slack_min]
+    if {[llength $clock_pin] != 1 || $output_slack < 25.0 || $hold_slack < 25.0} {
+        puts "Useful skew: [get_full_name $data_pin] left, output slack $output_slack, hold slack $hold_slack"
+        continue
+    }
+    set location [[[ord::get_db_block] findInst [get_full_name $register]] getLocation]
+    insert_buffer -load_pins $clock_pin -buffer_cell $skew_master \
+        -buffer_name useful_skew_$skewed -net_name useful_skew_clock_$skewed \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    puts "Useful skew: [get_full_name $data_pin], setup slack [get_property $path_end slack], output slack $output_slack, hold slack $hold_slack"
+    incr skewed
+}
+puts "Registers given useful skew: $skewed"
+report_worst_slack -max
+
 # Repair
 # Setup aims 10 ps past zero, as the last paths are SRAM reads with a
 # typical-only view. As after the tree, the kit's delay cells serve hold
