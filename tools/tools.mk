@@ -88,6 +88,9 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
+	test -f $@
+
 # Liberty of one corner: the LVT and SLVT cells and the SRAM views
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
@@ -230,7 +233,7 @@ scan-sim-case:
 # scan_en held low, and the scan outputs taken off both designs since the RTL
 # drives them low and the layout drives them from the chains.
 EQ_FINAL_DIR = $(realpath build)/flow/eq_final
-EQ_FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+EQ_FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
 
 .PHONY: equivalence-final
 equivalence-final: $(EQ_FINAL_NETLIST)
