@@ -64,19 +64,25 @@ doc/layout_placed.png: $(PLACED_DEF)
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl
 	convert build/flow/placed_full.png -resize 800x -strip -colors 64 $@
 
+doc/layout_routed.png: $(ECO_RESULTS)/6_final.gds
+	LAYOUT_DEF=$(abspath $(ECO_RESULTS)/6_final.def) LAYOUT_IMAGE=$(abspath build/flow/routed_full.png) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit flow/routed_image.tcl
+	convert build/flow/routed_full.png -resize 800x -strip -colors 64 $@
+
 # The IR check must fail on a synthetic hot spot
 ir-check-case:
 	python3 tests/cases/ir_case.py build/ir_case --hot-spot
 	python3 scripts/ir_check.py build/ir_case build/ir_case/maps virus; test $$? -eq 1
 
-# Router DRC and final slack of the flow, against the pending list
-flow-gate: final
-	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/betanzos/base
+# Router DRC of both routings and the ECO's final slack, against the pending list
+flow-gate: eco
+	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/betanzos/base \
+	    --eco $(FLOW_WORK)/logs/asap7/betanzos/eco --eco-drc $(ECO_RESULTS)/eco_route_drc.rpt
 
 flow-gate-case:
 	python3 scripts/flow_gate.py tests/cases/flow_gate --pending tests/cases/flow_gate/pending; test $$? -eq 1
 
-ci: bench place early check-floorplan final flow-gate equivalence-final xcheck
+ci: bench place early check-floorplan final eco flow-gate equivalence-final xcheck
 
 # Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
 # command, then the project's own checks on the same layout

@@ -30,15 +30,33 @@ def listed(key, keys):
                for pattern in keys)
 
 
+def drc_count(path):
+    """Violations in a router DRC report; an empty report holds none."""
+    try:
+        text = pathlib.Path(path).read_text()
+    except OSError as error:
+        print(f"FLOW GATE FAIL: cannot read {path}: {error}")
+        sys.exit(2)
+    count = sum(1 for line in text.splitlines() if line.startswith("violation type:"))
+    if text.strip() and not count:
+        print(f"FLOW GATE FAIL: {path} is not empty but names no violation type")
+        sys.exit(2)
+    return count
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("logs", help="the flow's log folder of the variant")
+parser.add_argument("logs", help="the flow's log folder of the base variant")
+parser.add_argument("--eco", help="log folder of the ECO variant, whose final report then gives the slack")
+parser.add_argument("--eco-drc", help="router DRC report of the ECO's detailed routing")
 parser.add_argument("--pending", default="signoff/pending")
 parser.add_argument("--name", default="betanzos")
 args = parser.parse_args()
+if bool(args.eco) != bool(args.eco_drc):
+    parser.error("--eco and --eco-drc go together")
 
 logs = pathlib.Path(args.logs)
 route = load(logs / "5_2_route.json")
-report = load(logs / "6_report.json")
+report = load(pathlib.Path(args.eco or logs) / "6_report.json")
 keys = pending_keys(args.pending)
 
 # Figures that must be present
@@ -47,6 +65,8 @@ figures = {
     "setup WNS (ps)": ("finish__timing__setup__ws", report, "slack"),
     "hold WNS (ps)": ("finish__timing__hold__ws", report, "slack"),
 }
+if args.eco_drc:
+    figures["ECO router DRC"] = ("drc_errors", {"drc_errors": drc_count(args.eco_drc)}, "routing")
 
 failures = 0
 for label, (metric, source, check) in figures.items():
