@@ -1,11 +1,12 @@
 Checks of our own
 =================
 
-The sign-off command covers most of what Betanzos-IBO must meet. Three
-targets of the specification lie outside it, and our own scripts check them:
+The sign-off command covers most of what Betanzos-IBO must meet. Four groups
+of targets of the specification lie outside it, and our own scripts check them:
 the hot-spot window limit of the static IR drop (with the macro power that the
 IR run rests on), the control outputs after reset in a four-state simulation,
-and the scan chains after stitching. Each script fails on a miss and also when
+the scan chains after stitching, and the floorplan targets of the placed
+design. Each script fails on a miss and also when
 it cannot read its input, and each has a bad input in ``tests/cases`` on which
 it must fail.
 
@@ -17,6 +18,8 @@ X after reset       ``make xcheck``                            ``tests/cases/xch
                                                                ``make xcheck-case``
 scan shift          ``make scan-sim``                          ``tests/cases/scan_broken_chains.v``,
                                                                ``make scan-sim-case``
+floorplan           ``make check-floorplan``                   the placed DEF with every LVT cell made SLVT,
+                                                               ``make check-floorplan-case``
 ==================  =========================================  =============================================
 
 IR drop
@@ -161,12 +164,35 @@ reports chain 5 as unknown after the flush and chain 9 as reading 1 where its
 four flops give 0, and fails. ``make scan-sim-case`` passes only on that
 failure.
 
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the synthesized netlist
+and the LEFs, and checks the targets below. Utilization counts the synthesized
+cells with every flop taken as a scan flop, over the rows that the macros and
+their keep-outs leave.
+
+============  ==============================================================
+item          target
+============  ==============================================================
+outline       1.5:1 within 0.01, and exactly the frozen 295.056 x 196.830 um
+utilization   66% within one point
+keep-outs     0.54 um beside and 0.27 um above and below every macro, no row
+              under 14 um
+pin sides     inputs west, implied streams east, ring north, clocks, resets
+              and scan south
+macros        10 columns of R0/MY pairs, 6 banks in two columns
+scan chains   15 ``clk_core`` chains within 10%, the ``clk_ring`` chain
+              stated, none ending on a synchronizer's first stage
+SLVT share    32% of cells at most
+layers        signals on M1 to M7, M8 and M9 for VDD and VSS only
+============  ==============================================================
+
 What has been run
 -----------------
 
-The three checks were run on their bad inputs and on good versions of them.
-The IR check has not yet read a sign-off run of the block. Its file formats
-were taken from the sign-off command's output description and from the power
-grid analysis of a small example block of the layout flow. The scan shift has
-not yet run on the stitched netlist of the block, only on small netlists of
-the same ports and cells.
+The four checks were run on their bad inputs and on the block. The IR check
+read sign-off run 2 (``runs/signoff-2.rst``), and the scan shift passed all 16
+chains of the ECO netlist (``runs/signoff-1.rst``). The floorplan check failed
+on the DEF with every LVT cell made SLVT, and once on a copy of the placed DEF
+whose die was enlarged to 296.460 x 197.640 um (outline FAIL, exit 1).

@@ -441,3 +441,37 @@ hold at FF, per corner      0 ps or more            +4.0 ps
 router violations           none                    0
 SLVT share of cells         32% at most             10.2%
 ==========================  ======================  ================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that first synthesized the full design
+(8da7650, the core RTL). Every run since then has built this RTL, and the last
+setup misses were mended in the layout's ECO stage, so no RTL change was
+needed. From now on an RTL change needs a reason from a report, a review or a
+failing test, and the commit that makes it gives that reason.
+
+The outline follows from the frozen netlist. Synthesis gives 11,827 um2 of
+cells once every flop is counted as the kit's scan flop, so the rows must offer
+11,827 / 0.66 = 17,920 um2. The rows are what the core leaves after the 26
+macros, their keep-outs of 0.54 um at the sides and 0.27 um at the top and
+bottom, and every row segment under 14 um, which cannot take taps. The outline
+script (``make outline``) steps the die height by one row and keeps the 1.5:1
+die whose rows the cells fill nearest 66%.
+
+==========================================  =======================
+item                                        value
+==========================================  =======================
+cells with scan flops                       11,827 um2
+rows needed at 66%                          17,920 um2
+die, 1.5:1                                  295.056 x 196.830 um
+die area                                    58,076 um2
+core, 1.08 um inside the die                292.896 x 194.670 um
+core area                                   57,018 um2
+macros                                      36,724 um2
+rows left by macros, keep-outs and stubs    17,931 um2
+utilization at the start                    66.0%
+==========================================  =======================
+
+The layout is built on exactly this outline from RTL freeze on, and the
+floorplan check holds the die to it.

@@ -10,6 +10,7 @@ import re
 import sys
 
 ASPECT = 1.5
+FROZEN_DIE = (295.056, 196.830)
 UTILIZATION = 0.66
 UTILIZATION_TOLERANCE = 0.01
 HALO_X = 0.54
@@ -160,8 +161,10 @@ class Checks:
 def check_outline(checks, design):
     left, bottom, right, top = design["die"]
     aspect = (right - left) / (top - bottom)
-    checks.result("outline", abs(aspect - ASPECT) <= 0.01,
-                  f"die {right - left:.2f} x {top - bottom:.2f} um, {aspect:.3f}:1")
+    frozen = abs(right - left - FROZEN_DIE[0]) < 0.001 and abs(top - bottom - FROZEN_DIE[1]) < 0.001
+    checks.result("outline", abs(aspect - ASPECT) <= 0.01 and frozen,
+                  f"die {right - left:.3f} x {top - bottom:.3f} um, {aspect:.3f}:1, "
+                  f"frozen {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
 
 
 def check_utilization(checks, design, sizes, netlist):
