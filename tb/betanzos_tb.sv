@@ -1657,6 +1657,122 @@ module betanzos_tb;
         end
     endtask
 
+    // Fan-out writes meeting own orders
+    // Each write follows a fan-out read, so the last event issued came from
+    // the ring. An own order is presented 10 to 17 edges after byte 3 of the
+    // write's frame is sampled. That spans the write's arrival in the core,
+    // so in some trials both wait for one issue slot with the market port
+    // idle. Every write is read back in the next trial.
+    task automatic fanout_writes_beside_orders();
+        int leg;
+        int lane;
+        bit [15:0] entry;
+        bit taken;
+
+        start_case("fan-out writes and own orders meeting in one issue slot");
+        start_loose();
+        fanout_check(0, 0);
+        for (int trial = 0; trial < 16; trial++) begin
+            leg = 96 + trial;
+            lane = trial % LANES;
+            entry = make_entry(48 + trial, 200 + trial, trial[0]);
+            fork
+                ring_command(4'd1, leg[7:0], lane[7:0], entry, taken);
+                begin
+                    int order_leg;
+                    int order_side;
+                    @(negedge clk_ring);
+                    repeat (4) begin
+                        @(posedge clk_ring);
+                    end
+                    order_leg = trial % 8;
+                    order_side = trial / 8;
+                    send_order(150 + trial, order_leg, order_side, best_price(order_leg, order_side),
+                               1, 0, 0, core_edge + 10 + trial % 8);
+                end
+            join
+            if (!taken) begin
+                fail("fan-out write not taken by an idle node");
+            end else begin
+                model.fanout_write(leg, lane, entry);
+            end
+            wait_quiet();
+            fanout_check(leg, lane);
+        end
+        for (int trial = 0; trial < 16; trial++) begin
+            send_ack(150 + trial, 1'b1);
+        end
+        end_loose();
+    endtask
+
+    // Fan-out read between an own order and updates of its leg
+    // Lane 2 is held until the issue stops behind updates of leg 4's bid.
+    // An own order on that bid and a fan-out read of leg 4 then wait beside
+    // the updates, and the read can issue between the order and the next
+    // update. Every update after the order must still see its quantity.
+    task automatic fanout_read_between_order_and_updates();
+        bit taken;
+        bit has_data;
+        bit [15:0] data;
+        bit [15:0] expected;
+        int stalled;
+        int waited;
+        int records_before;
+        int orders_before;
+
+        // The own events just before are on leg 1, so that nothing left in the
+        // own-order queue names leg 4 when the read issues.
+        start_case("fan-out read between an own order and updates of its leg");
+        send_order(180, 1, 1, best_price(1, 1), 2);
+        send_ack(180, 1'b1, oe_count + 1);
+        wait_quiet();
+        send_market(7, 1, ladder(20700, 200, 20701, 200));
+        wait_quiet();
+
+        start_loose();
+        ready_mode[2] = 0;
+        for (int step = 0; step < 12; step++) begin
+            send_market(4, 0, ladder(10400, 20 + step, 10399, 30));
+        end
+        stalled = 0;
+        waited = 0;
+        while (stalled < 20 && waited < 2000) begin
+            @(posedge clk_core);
+            waited++;
+            stalled = (md_valid && !md_ready) ? stalled + 1 : 0;
+        end
+        if (stalled < 20) begin
+            fail("bench: the issue did not stop behind the held lane");
+        end
+        wait_core_edges(20);
+        records_before = lane_records[0];
+        orders_before = oe_count;
+
+        send_order(181, 4, 0, 10400, 5);
+        ring_command(4'd2, 8'd4, 8'd0, 16'h0000, taken);
+        if (!taken) begin
+            fail("fan-out read not taken by an idle node");
+        end
+        expected = model.fanout_read(4, 0);
+        wait_core_edges(30);
+        if (oe_count != orders_before + 1 || md_ready || lane_records[0] != records_before) begin
+            fail("bench: events issued while lane 2 was held");
+        end
+        ready_mode[2] = 1;
+
+        has_data = 1'b0;
+        for (int attempt = 0; attempt < 40 && !has_data; attempt++) begin
+            ring_fetch(has_data, data);
+        end
+        if (!has_data || data != expected) begin
+            fail($sformatf("fan-out read beside a held lane gave %h (data %0d), expected %h", data,
+                           has_data, expected));
+        end
+        end_loose();
+        send_ack(181, 1'b1);
+        wait_quiet();
+    endtask
+
     // Register ring
     task automatic test_ring();
         bit [47:0] sent;
@@ -1699,6 +1815,9 @@ module betanzos_tb;
         fanout_check(2, 1);
         send_ack(170, 1'b0);
         wait_quiet();
+
+        fanout_writes_beside_orders();
+        fanout_read_between_order_and_updates();
 
         start_case("commands that are not taken");
         for (int command = 5; command < 16; command += 5) begin
