@@ -430,17 +430,18 @@ die outline                 about 295 x 197 um      295.06 x 196.83 um      firs
 ``clk_ring`` chain length   about 200               one of 77               first placement
 ==========================  ======================  ======================  ================
 
-The first routed run gave these figures after its ECO stage. Setup at SS still
-misses by 7.4 ps, on lane 1's ``imp_data`` outputs and the lane FIFO count.
+The first routed run gave these figures after its ECO stage, where setup at SS
+still missed by 7.4 ps. The ECO stage then gave the registers behind the SRAM
+reads useful skew (run 8), which closed setup.
 
-==========================  ======================  ================
-figure                      target                  first routed run
-==========================  ======================  ================
-setup at SS, per corner     0 ps or more            -7.4 ps
-hold at FF, per corner      0 ps or more            +4.0 ps
-router violations           none                    0
-SLVT share of cells         32% at most             10.2%
-==========================  ======================  ================
+==========================  ======================  ================  ================
+figure                      target                  first routed run  run 8
+==========================  ======================  ================  ================
+setup at SS, per corner     0 ps or more            -7.4 ps           +3.4 ps
+hold at FF, per corner      0 ps or more            +4.0 ps           +5.1 ps
+router violations           none                    0                 0
+SLVT share of cells         32% at most             10.2%             10.3%
+==========================  ======================  ================  ================
 
 RTL freeze
 ----------

@@ -4,8 +4,9 @@ Runs
 Each run that decided something has a short record in this folder. The table
 lists every such run of the full design (LANES = 6), newest last. Setup is
 at SS with the parasitics of the stage, hold at FF, and area is standard-cell
-area without macros. Runs 4 and 5 are the flow's own per-corner timing; run 6
-is the sign-off command's slack check on the layout of run 5.
+area without macros. Runs 4, 5 and 8 are the flow's own per-corner timing; run 6
+is the sign-off command's slack check on the layout of run 5, run 9 the same
+on the layout of run 8.
 
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)  record
@@ -17,6 +18,8 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 5    4878d4c     ECO          -7.4      -18.2      +4.0      0         0      14,977      ``routing.rst``
 6    4878d4c     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-1.rst``
 7    05d0f2f     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-2.rst``
+8    e58e7fb     ECO          +3.4      0          +5.1      0         0      14,980      ``useful-skew.rst``
+9    e58e7fb     sign-off     +1.6      0          +3.5      0         0      n/a         ``useful-skew.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
