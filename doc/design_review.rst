@@ -158,14 +158,15 @@ has not produced a result yet, so rows 10, 11 and 20 are still open.
        length is stated on its own.
      - ``scripts/check_floorplan.py`` on the first placement, which passes with
        15 ``clk_core`` chains of 1,349 to 1,350 flops and a ring chain of 77.
-       ``tests/scan_shift_tb.sv`` is written, not yet run on the layout.
+       ``make scan-sim`` on the useful-skew ECO netlist passes all 16 chains.
    * - 14
      - The logic budget per cycle, 620 ps, left out OCV on data and clock
        paths.
      - minor
      - About 585 ps.
      - placed timing at SS, -14.8 ps in the first placement, and -7.4 ps at SS
-       after the ECO stage of the first routed run. Not met yet.
+       after the ECO stage of the first routed run. Met after the useful-skew
+       ECO: +3.4 ps by the flow (run 8) and +1.6 ps by sign-off (run 9).
    * - 15
      - The bank forwarding was stated with the wrong offsets, as reads one and
        three cycles ahead of the writes.
@@ -213,8 +214,8 @@ has not produced a result yet, so rows 10, 11 and 20 are still open.
        before ``logic_rst``. They change only on clock edges and are scanned.
      - ``+test=reset_core`` case "core reset in mid-traffic",
        ``+test=reset_ring`` cases "ring reset N edges into a fan-out write",
-       and the first routed run after its ECO stage, hold at FF +4.0 ps and
-       setup at SS -7.4 ps (not met yet)
+       and the useful-skew ECO layout, hold at FF +3.5 ps and setup at SS
+       +1.6 ps by sign-off (run 9)
    * - 19
      - A ring reset during a fan-out write clears the held register while the
        core reads leg, lane and entry from it after the synchronized request.
