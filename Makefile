@@ -87,12 +87,15 @@ ci: bench place early check-floorplan final eco flow-gate equivalence-final xche
 # Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
 # command, then the project's own checks on the same layout
 SIGNOFF_OUT := build/signoff/betanzos
+SIGNOFF_JOBS ?= 4
 
 signoff: eco
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+	    echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
 	$(MAKE) xcheck
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
+	test "$$(cat build/signoff.status)" -eq 0
 
 clean:
 	rm -rf build/*
