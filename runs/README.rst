@@ -20,10 +20,10 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 7    05d0f2f     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-2.rst``
 8    e58e7fb     ECO          +3.4      0          +5.1      0         0      14,980      ``useful-skew.rst``
 9    e58e7fb     sign-off     +1.6      0          +3.5      0         0      n/a         ``useful-skew.rst``
+10   e58e7fb     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-3.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check
-``record`` compares with each later run. It was first written from the size
-and placement checks of the ECO layout, so it holds the cell count and the
-areas only.
+``record`` compares with each later run. It was last written by sign-off run 3
+(run 10).
