@@ -65,3 +65,20 @@ sample of 120 windows, not the whole die.
 
 .. image:: ../doc/ir_virus_VDD.png
    :width: 600
+
+Sustained workload
+------------------
+
+The same layout under the sustained workload, for its IR map only
+(``signoff run signoff/betanzos-sustained.toml --only parasitics,power,ir
+-j 4``), passed its three checks with 106.7 mW. The IR script
+(``python3 scripts/ir_check.py build/signoff/sustained build/ir_maps
+sustained``) wrote the maps below, which replace the earlier ones::
+
+    rail  worst node  at (x, y) um      limit  worst window  window from (x, y) um   limit  result
+    VDD        2.48%  (3.6, 194.1)       3.0%         1.78%  (55, 0)                  2.2%  pass
+    VSS        2.12%  (3.6, 194.4)       3.0%         1.35%  (55, 5)                  2.2%  pass
+    IR CHECK PASS
+
+.. image:: ../doc/ir_sustained_VDD.png
+   :width: 600
