@@ -99,7 +99,7 @@ corner_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT,\
 
 # Setup at SS and hold at FF of the final layout, each corner in a session
 # of its own
-FINAL_DIR ?= $(FLOW_RESULTS)
+FINAL_DIR ?= $(ECO_RESULTS)
 LAYOUT_FILES = LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(FINAL_DIR)/6_final.spef
 
 # One session for each corner: $(call corner_session,SCRIPT,CORNER,VARIABLES,LOG)
