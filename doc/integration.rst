@@ -98,8 +98,12 @@ share is in the plan, section Power grid and IR drop.
 Hand-off views
 --------------
 
-The Makefile is planned to build these views from the routed database. None has
-been built yet.
+``make views`` writes these views into ``build/views`` from the ECO layout that
+sign-off run 3 passed. Each Liberty view is written in a session with only its
+own corner loaded, from the block's SDC without its ``set_driving_cell``
+lines, since a timing model would otherwise count the driver into every port
+arc. The views were last built from that layout, and have not yet been read
+by a chip-level run.
 
 =========  ==================================================================
 view       content
@@ -109,5 +113,8 @@ LEF        outline, pins and obstructions on M1 to M9
 Liberty    timing of the ports at the SS and FF corners
 netlist    Verilog of the routed block, with the scan chains stitched
 SPEF       parasitics of the routed block
-SDC        the block's constraints in the ``func`` and ``shift`` modes
+SDC        the constraints that the layout was built with (functional clocks,
+           with ``scan_en`` left free so that shift paths were repaired too);
+           ``constraints/`` holds the ``func`` and ``shift`` modes that
+           sign-off times
 =========  ==================================================================
