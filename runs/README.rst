@@ -21,6 +21,7 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 8    e58e7fb     ECO          +3.4      0          +5.1      0         0      14,980      ``useful-skew.rst``
 9    e58e7fb     sign-off     +1.6      0          +3.5      0         0      n/a         ``useful-skew.rst``
 10   e58e7fb     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-3.rst``
+11   b72473f     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-4.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
