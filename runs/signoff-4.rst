@@ -30,6 +30,14 @@ limits beside it. The mutant check ran the current testbench and left one
 survivor, overlay.v:532, which the testbench README shows to be equivalent at
 the ports.
 
+The clone was then brought to commit d5fc1dc, whose ``runs/signoff.csv``
+holds run 3's figures, and the checks that give figures ran again on the same
+build with ``record`` (``signoff run signoff/betanzos.toml --only
+record,bench,size,routing,power,slack,exceptions,sdc -j 8``, 64 minutes)::
+
+    PASS  record       13 of 13 items passed, 0 s
+    SIGNOFF PARTIAL betanzos (not signed off): 8 passed; not run: lock, design, coverage, ...
+
 ``make signoff`` has not yet run in one piece on a commit whose
 ``runs/signoff.csv`` holds all 16 figures, so the design's sign-off by that
 rule is still to come.
