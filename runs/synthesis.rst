@@ -4,7 +4,7 @@ First synthesis at full size
 The first synthesis of the whole RTL (commit 8da7650, ``make synth``) read the
 slow-corner LVT and SLVT views, with every RTL register kept. It gave 67,312
 cells and 20,324 flops, and met 740.7 ps by the synthesis timing estimate with
-1 ps to spare. ``make eqcheck`` proved the netlist equal to the RTL.
+1 ps to spare. The equivalence check (``make equivalence``) proved the netlist equal to the RTL.
 
 =================================  =======  =======  ====================
 unit                               cells    flops    cell area (um2)

@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 86,000 cells at six lanes; twice that as the ceiling, since
-# synthesis settings alone move the count by half.
-cells = 172000
+# The first synthesis at six lanes, the largest allowed, gave 67,300 cells
+# against the planned 86,000, so the estimate is corrected to 67,300. The
+# ceiling is twice that, since synthesis settings alone move the count by half.
+cells = 135000
 
 [limits]
 # 3% per rail at 1.25 times power-virus power. Static drop scales with
@@ -112,3 +113,9 @@ min = 4050.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 66% starting utilization for the frozen
+# netlist's 11,827 um2 of cells with scan flops, 1.5:1, 295.056 x 196.830 um.
+[[goal]]
+figure = "die_area_um2"
+max = 58076.0
