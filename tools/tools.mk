@@ -147,8 +147,8 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 EQ_DIR = $(realpath build)/flow/eq
 SYNTH_LIBRARIES = $(shell cat $(SYNTH_DIR)/libraries.txt)
 
-.PHONY: eqcheck equivalence
-eqcheck equivalence: $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top betanzos --threads $(THREADS) $(addprefix --lib ,$(SYNTH_LIBRARIES)) \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
