@@ -112,6 +112,19 @@ timing: $(FINAL_DIR)/6_final.gds
 	$(call corner_session,flow/corner_timing.tcl,FF,$(LAYOUT_FILES) TIMING_REPORT=$(FINAL_DIR)/timing_ff.rpt,$(FINAL_DIR)/timing_ff.log)
 	head -n 6 $(FINAL_DIR)/timing_ss.rpt $(FINAL_DIR)/timing_ff.rpt
 
+# Worst paths of the final layout on the sign-off's parasitics: setup at SS,
+# hold at FF
+PATHS_DIR ?= build/paths
+SIGNOFF_PARASITICS ?= build/signoff/betanzos/parasitics
+path_files = LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/$(1).spef PATHS_CORNER=$(1) PATHS_DIR=$(PATHS_DIR)
+
+.PHONY: paths
+paths:
+	mkdir -p $(PATHS_DIR)
+	$(call corner_session,flow/path_report.tcl,SS,$(call path_files,SS),$(PATHS_DIR)/paths_ss.log)
+	$(call corner_session,flow/path_report.tcl,FF,$(call path_files,FF),$(PATHS_DIR)/paths_ff.log)
+	head -n 2 $(PATHS_DIR)/setup_SS.rpt $(PATHS_DIR)/hold_FF.rpt
+
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
 VIEWS_DIR := build/views
 
