@@ -125,19 +125,24 @@ paths:
 	$(call corner_session,flow/path_report.tcl,FF,$(call path_files,FF),$(PATHS_DIR)/paths_ff.log)
 	head -n 2 $(PATHS_DIR)/setup_SS.rpt $(PATHS_DIR)/hold_FF.rpt
 
-# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, and SDC
+# for each mode
 VIEWS_DIR := build/views
+RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 .PHONY: views
 views: $(FINAL_DIR)/6_final.gds
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(VIEWS_DIR)/betanzos.gds
 	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/betanzos.v
-	cp $(FINAL_DIR)/6_final.spef $(VIEWS_DIR)/betanzos.spef
-	cp $(FINAL_DIR)/6_final.sdc $(VIEWS_DIR)/betanzos.sdc
-	sed '/^set_driving_cell/d' $(FINAL_DIR)/6_final.sdc > $(VIEWS_DIR)/views.sdc
-	$(call corner_session,flow/views.tcl,SS,$(LAYOUT_FILES) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=SS VIEWS_DIR=$(VIEWS_DIR),$(VIEWS_DIR)/views_ss.log)
-	$(call corner_session,flow/views.tcl,FF,$(LAYOUT_FILES) VIEW_SDC=$(VIEWS_DIR)/views.sdc VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_DIR),$(VIEWS_DIR)/views_ff.log)
+	$(call corner_session,flow/views_sdc.tcl,SS,$(LAYOUT_FILES) MODE_SDC=constraints/betanzos_func.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_func.sdc,$(VIEWS_DIR)/sdc_func.log)
+	$(call corner_session,flow/views_sdc.tcl,SS,$(LAYOUT_FILES) MODE_SDC=constraints/betanzos_shift.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_shift.sdc,$(VIEWS_DIR)/sdc_shift.log)
+	sed '/^set_driving_cell/d' $(VIEWS_DIR)/betanzos_func.sdc > $(VIEWS_DIR)/model.sdc
+	$(call corner_session,flow/views.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=SS VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(RCX_RULES),$(VIEWS_DIR)/views_ss.log)
+	$(call corner_session,flow/views.tcl,FF,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(RCX_RULES),$(VIEWS_DIR)/views_ff.log)
+	rm $(VIEWS_DIR)/model.sdc
+	! grep -l '^source\|/opt/' $(VIEWS_DIR)/*.sdc
+	ls -l $(VIEWS_DIR)
 
 # Simulation of the RTL testbench, one run per plusargs entry of design.json
 SIM_DIR := build/sim
