@@ -73,7 +73,9 @@ interface              edge   clock     outside, in and out
 =====================  =====  ========  ==============================
 
 Each input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and each output
-with a 4 fF load. ``scan_en`` must be 0 in functional mode. Each copy has 16
+with a 4 fF load. ``scan_en`` must be 0 in functional mode. In shift mode it
+has the 3.0 ns budget of the scan ports, and its tree to every scan flop and
+clock gate is timed at the shift clock. Each copy has 16
 scan chains, and their lengths are in the plan, section Measured figures. Bit 0
 of the control register opens every clock gate for the power virus and must be
 left at 0 in normal operation.
@@ -98,23 +100,53 @@ share is in the plan, section Power grid and IR drop.
 Hand-off views
 --------------
 
-``make views`` writes these views into ``build/views`` from the ECO layout that
-sign-off run 3 passed. Each Liberty view is written in a session with only its
-own corner loaded, from the block's SDC without its ``set_driving_cell``
-lines, since a timing model would otherwise count the driver into every port
-arc. The views were last built from that layout, and have not yet been read
-by a chip-level run.
+``make views`` writes the views into ``build/views`` from the final layout,
+the ECO variant's database. They are built by make and never committed. Each
+corner's views come from a session with only that corner's Liberty loaded,
+because with both loaded the fast view would take the slow corner's
+clock-to-output and hide hold misses at the top.
 
-=========  ==================================================================
-view       content
-=========  ==================================================================
-GDS        the block's layout, with the macros merged in
-LEF        outline, pins and obstructions on M1 to M9
-Liberty    timing of the ports at the SS and FF corners
-netlist    Verilog of the routed block, with the scan chains stitched
-SPEF       parasitics of the routed block
-SDC        the constraints that the layout was built with (functional clocks,
-           with ``scan_en`` left free so that shift paths were repaired too);
-           ``constraints/`` holds the ``func`` and ``shift`` modes that
-           sign-off times
-=========  ==================================================================
+==================  =============================================================
+view                content and how it is made
+==================  =============================================================
+``betanzos.gds``    the block's layout with the macros merged in, as the flow's
+                    GDS merge wrote it
+``betanzos.lef``    abstract: outline, pins and obstructions on M1 to M9, written
+                    from the final database
+``betanzos_ss.lib``  timing of the ports at SS and FF, written by the timing
+``betanzos_ff.lib``  tool's model writer from the functional SDC without its
+                    ``set_driving_cell`` lines, since a model counts the driver
+                    into every port arc
+``betanzos.v``      Verilog of the routed block, with the scan chains stitched
+``betanzos_ss.spef``  parasitics extracted in each corner's session. ASAP7 has
+``betanzos_ff.spef``  one set of extraction rules, so the two files hold the same
+                    values
+``betanzos_func.sdc``  the functional mode, ``scan_en`` held at 0
+``betanzos_shift.sdc``  the scan shift mode, every clock at 100 MHz and
+                    ``scan_en`` timed as an input
+==================  =============================================================
+
+The two SDC files are the project's constraints read on the final layout and
+written back, so the port budgets, which count from the built tree's mean
+clock arrival, are resolved into plain ``set_input_delay`` and
+``set_output_delay`` lines with a register clock pin as ``-reference_pin``.
+They source no other file. ``make views`` fails if one does.
+
+Routed database
+---------------
+
+The final database is ``build/flow/results/asap7/betanzos/eco/6_final.odb``
+with its DEF beside it. ``make eco`` rebuilds it from the committed netlist
+scripts and settings through every stage of the flow, and ``make signoff``
+does so from a clean checkout before it runs the sign-off. The flow repeats
+exactly at a fixed thread count, and the sign-off runs use ``THREADS=8``.
+
+Estimates
+---------
+
+The SRAM macros have one typical Liberty view, which serves both corners with
+a 10% derate on their cells. Every timing figure on a path into or out of an
+SRAM rests on that view and is an estimate, as are the SRAMs' share of the
+power and the IR drop. The IR script checks that each macro draws at least the
+power that the plan assumed (3.5 mW for the 256x128 and 64x256 macros, 2.0 mW
+for the 256x64).

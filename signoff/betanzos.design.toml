@@ -57,6 +57,12 @@ modes = ["func"]
 reason = "each reset pin enters only the first flop of reset_sync in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift mode scan_en is timed, not held, so each reset pin reaches the first flop of reset_sync through that flop's data input, as in the functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.ring_req"]
 reason = "the ring's request is taken by sync_2ff u_request_sync in the core"
