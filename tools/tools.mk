@@ -125,6 +125,15 @@ paths:
 	$(call corner_session,flow/path_report.tcl,FF,$(call path_files,FF),$(PATHS_DIR)/paths_ff.log)
 	head -n 2 $(PATHS_DIR)/setup_SS.rpt $(PATHS_DIR)/hold_FF.rpt
 
+# Scan enable in the shift mode on the sign-off's parasitics: setup at SS,
+# hold at FF
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	mkdir -p $(PATHS_DIR)
+	$(call corner_session,flow/scan_enable_report.tcl,SS,$(call path_files,SS),$(PATHS_DIR)/scan_en_ss.log)
+	$(call corner_session,flow/scan_enable_report.tcl,FF,$(call path_files,FF),$(PATHS_DIR)/scan_en_ff.log)
+	head -n 4 $(PATHS_DIR)/scan_en_setup_SS.rpt $(PATHS_DIR)/scan_en_hold_FF.rpt
+
 # Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, and SDC
 # for each mode
 VIEWS_DIR := build/views
