@@ -1659,48 +1659,164 @@ module betanzos_tb;
 
     // Fan-out writes meeting own orders
     // Each write follows a fan-out read, so the last event issued came from
-    // the ring. An own order is presented 10 to 17 edges after byte 3 of the
-    // write's frame is sampled. That spans the write's arrival in the core,
-    // so in some trials both wait for one issue slot with the market port
-    // idle. Every write is read back in the next trial.
+    // the ring, and the market port stays idle. Within a group every write
+    // frame starts at a clk_ring edge at one offset from an even clk_core
+    // edge, so the write reaches the arbiter at the same edge each time, and
+    // the own order is presented one issue slot (two edges) later in each
+    // trial. The order issues first until its slot passes the write's, so in
+    // the last trial before the write goes first both waited in one slot.
+    // The groups step the offset across two clk_core periods, and the case
+    // fails unless some group meets. Every write is read back in the next
+    // trial.
+    localparam int MEETING_GROUPS = 4;
+    localparam int MEETING_TRIALS = 8;
+    localparam int MEETING_FIRST_DELAY = 34;
+
     task automatic fanout_writes_beside_orders();
+        realtime core_period;
+        realtime window;
+        realtime offset;
+        realtime group_offset;
+        longint even_edge;
+        longint base;
+        int trial;
+        int met;
         int leg;
         int lane;
+        int tag;
+        int order_leg;
+        int order_side;
+        int previous_leg;
+        int previous_lane;
+        int previous_tag;
+        int searched;
+        int delay;
         bit [15:0] entry;
         bit taken;
+        bit order_first;
+        bit order_was_first;
+        bit decided;
 
         start_case("fan-out writes and own orders meeting in one issue slot");
         start_loose();
-        fanout_check(0, 0);
-        for (int trial = 0; trial < 16; trial++) begin
-            leg = 96 + trial;
-            lane = trial % LANES;
-            entry = make_entry(48 + trial, 200 + trial, trial[0]);
-            fork
-                ring_command(4'd1, leg[7:0], lane[7:0], entry, taken);
-                begin
-                    int order_leg;
-                    int order_side;
-                    @(negedge clk_ring);
-                    repeat (4) begin
-                        @(posedge clk_ring);
-                    end
-                    order_leg = trial % 8;
-                    order_side = trial / 8;
-                    send_order(150 + trial, order_leg, order_side, best_price(order_leg, order_side),
-                               1, 0, 0, core_edge + 10 + trial % 8);
+        @(posedge clk_core);
+        core_period = $realtime;
+        @(posedge clk_core);
+        core_period = $realtime - core_period;
+        window = 2.0 * core_period / MEETING_GROUPS;
+
+        trial = 0;
+        met = 0;
+        previous_leg = 0;
+        previous_lane = 0;
+        previous_tag = -1;
+        for (int group = 0; group < MEETING_GROUPS; group++) begin
+            group_offset = -1.0;
+            order_was_first = 1'b0;
+            decided = 1'b0;
+            for (int step = 0; step < MEETING_TRIALS; step++) begin
+                delay = MEETING_FIRST_DELAY + 2 * step;
+                leg = 96 + trial % 16;
+                lane = trial % LANES;
+                entry = make_entry(48 + trial % 16, 200 + trial % 16, trial[0]);
+                tag = 150 + trial;
+                order_leg = trial % 8;
+                order_side = trial / 8 % 2;
+
+                // Previous order rejected, previous write read back
+                if (previous_tag >= 0) begin
+                    send_ack(previous_tag, 1'b1);
+                    wait_quiet();
                 end
-            join
-            if (!taken) begin
-                fail("fan-out write not taken by an idle node");
-            end else begin
-                model.fanout_write(leg, lane, entry);
+                fanout_check(previous_leg, previous_lane);
+                base = model.issued;
+                ring_idle(2);
+
+                // Ring edge at the group's offset
+                // The first trial of a group takes the first edge in its
+                // window, and the others wait for that offset again.
+                searched = 0;
+                forever begin
+                    @(posedge clk_ring);
+                    searched++;
+                    offset = $realtime - core_edge_time;
+                    if (core_edge % 2 == 1) begin
+                        offset += core_period;
+                    end
+                    if (group_offset < 0.0 && offset >= group * window
+                            && offset < (group + 1) * window) begin
+                        group_offset = offset;
+                        break;
+                    end
+                    if (group_offset >= 0.0 && offset > group_offset - 0.002
+                            && offset < group_offset + 0.002) begin
+                        break;
+                    end
+                    if (searched > 200) begin
+                        fail("bench: no clk_ring edge at the group's offset");
+                        break;
+                    end
+                end
+
+                // Write frame and own order
+                even_edge = core_edge - core_edge % 2;
+                captured_lane0.delete();
+                capture_on = 1'b1;
+                send_order(tag, order_leg, order_side, best_price(order_leg, order_side),
+                           best_quantity(order_leg, order_side), 0, 0, even_edge + delay);
+                ring_command(4'd1, leg[7:0], lane[7:0], entry, taken);
+                if (!taken) begin
+                    fail("fan-out write not taken by an idle node");
+                end else begin
+                    model.fanout_write(leg, lane, entry);
+                end
+                wait_quiet();
+                capture_on = 1'b0;
+                previous_leg = leg;
+                previous_lane = lane;
+                previous_tag = tag;
+                trial++;
+
+                // Order of issue
+                // The read took event base - 1, so the order takes base when
+                // it issues first and base + 1 when the write does.
+                if (captured_lane0.size() != 1) begin
+                    fail($sformatf("bench: %0d records in lane 0 for one own order",
+                                   captured_lane0.size()));
+                    break;
+                end
+                order_first = captured_lane0[0] == base;
+                if (!order_first && captured_lane0[0] != base + 1) begin
+                    fail($sformatf("own order issued as event %0d, expected %0d or %0d",
+                                   captured_lane0[0], base, base + 1));
+                    break;
+                end
+                if (order_first) begin
+                    order_was_first = 1'b1;
+                end else begin
+                    decided = 1'b1;
+                    if (order_was_first) begin
+                        met++;
+                        $display("  offset %0.3f ns: met in one issue slot, order at edge %0d",
+                                 group_offset, delay - 2);
+                    end else begin
+                        $display("  offset %0.3f ns: write first already, order at edge %0d",
+                                 group_offset, delay);
+                    end
+                    break;
+                end
             end
-            wait_quiet();
-            fanout_check(leg, lane);
+            if (!decided) begin
+                $display("  offset %0.3f ns: order first up to edge %0d", group_offset, delay);
+            end
         end
-        for (int trial = 0; trial < 16; trial++) begin
-            send_ack(150 + trial, 1'b1);
+        send_ack(previous_tag, 1'b1);
+        wait_quiet();
+        fanout_check(previous_leg, previous_lane);
+        $display("  %0d of %0d offsets met in one issue slot, %0d trials", met, MEETING_GROUPS,
+                 trial);
+        if (met == 0) begin
+            fail("no fan-out write met an own order in one issue slot");
         end
         end_loose();
     endtask
