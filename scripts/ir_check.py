@@ -217,6 +217,7 @@ def analyse_rail(run, rail, supply, die):
         "window_pct": float(best[0]),
         "window_at": (left + x0 * TILE_UM, bottom + y0 * TILE_UM),
         "window_tiles": (x0, y0, size),
+        "node_tile": (int((xs[worst] - left) / TILE_UM), int((ys[worst] - bottom) / TILE_UM)),
         "windows": windows,
         "map": tile_map,
         "passed": percent[worst] <= NODE_LIMIT_PCT and best[0] <= WINDOW_LIMIT_PCT,
@@ -288,6 +289,20 @@ def draw_map(path, result):
         image[bottom - offset, left:right + 1] = 255
         image[top:bottom + 1, left + offset] = 255
         image[top:bottom + 1, right - offset] = 255
+
+    # Worst node: a ring of 4 tiles' radius, white outside and black inside
+    column, row = result["node_tile"]
+    centre_x = column * PIXELS_PER_TILE + PIXELS_PER_TILE // 2
+    centre_y = (rows - 1 - row) * PIXELS_PER_TILE + PIXELS_PER_TILE // 2
+    height, width, _ = image.shape
+    outer = 4 * PIXELS_PER_TILE
+    for y in range(max(0, centre_y - outer), min(height, centre_y + outer + 1)):
+        for x in range(max(0, centre_x - outer), min(width, centre_x + outer + 1)):
+            distance = math.hypot(x - centre_x, y - centre_y)
+            if outer - 2 <= distance <= outer:
+                image[y, x] = 255
+            elif outer - 4 <= distance < outer - 2:
+                image[y, x] = 0
 
     # Scale bar, 0 to the node limit, with the window limit marked
     height = image.shape[0]
