@@ -364,6 +364,48 @@ several rail segments. Hot spots are cleared locally by added straps and vias
 and by moving clock buffers out of them, and each fix is timed again at SS and
 FF.
 
+Hot spots
+~~~~~~~~~
+
+A hot spot is a place where the drop exceeds what the grid was sized for. All
+figures here are at 1.25 times the virus power, as the limits are.
+
+* A node is hot above 2.5%, which is the 2.0% at virus power of the sizing
+  table. Hot nodes closer than 5 um to each other form one hot spot, and its
+  region is their bounding box grown by 5 um.
+* A window is hot above 1.76%, which is 80% of its 2.2% limit. Where the node
+  with the largest drop in a hot window belongs to a macro, the macro's
+  outline is the region. Otherwise the window is.
+
+``scripts/hot_spots.py`` finds both kinds in the IR results of a sign-off run
+and writes the regions to ``flow/hot_spots.tcl``, which the flow reads. The
+regions were taken from sign-off run 3, the layout before any hot-spot work:
+
+============  ====  ======  ===========================  ===============================================
+region        rail  worst   place                        cause
+============  ====  ======  ===========================  ===============================================
+north-west    VDD   2.85%   27 nodes in the top rows at  13 clock cells in a 10 x 8 um corner, five of
+corner                      x 2 to 5 um, y 194 um        them in one row. Each SRAM clock buffer was
+                                                         placed beside its nearest leaf buffer, and four
+                                                         north-west SRAMs chose the same one. The corner
+                                                         is also 71 um from the nearest VDD bump.
+journal SRAM  VDD   1.90%   20 windows whose only rail   The 256x64 macro is half as tall as the others,
+                            node is the macro's, at      so its 3.8 mW flows through half as many M4
+                            (78.7, 22.2) um              supply pins and M5 crossings.
+============  ====  ======  ===========================  ===============================================
+
+The VSS rail had no hot spot. Its worst node (2.39%) is in the same corner.
+
+Each region gets a second pair of M5 straps halfway between the grid's own
+pairs (``flow/hot_spot_grid.tcl``, after the grid is built). The new straps
+run to the nearest M6 strap of their rail beyond the region, and take the
+grid's own via stacks to every M2 rail and M6 strap that they cross, and a via
+to every M4 supply pin of a macro under them. After the clock tree is built,
+every clock-net driver inside a node hot spot moves to the nearest point just
+outside it, with two sites of padding so that the legalizer does not pack the
+moved cells together again (``flow/hot_spot_clock.tcl``). The grid elsewhere,
+the bumps and the workload are unchanged.
+
 Sizes and margins
 -----------------
 

@@ -119,6 +119,7 @@ foreach inst [$block getInsts] {
 if {[llength $sram_buffers] != 26} {
     error "[llength $sram_buffers] SRAM clock pins joined the register tree, 26 expected"
 }
+source [file join [file dirname [info script]] hot_spot_clock.tcl]
 global_connect
 detailed_placement
 
