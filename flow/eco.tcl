@@ -109,6 +109,13 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoi
     set data_pin [get_property $path_end endpoint]
     set register [get_cells -of_objects $data_pin]
     set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
+
+    # A clock gate's output is a clock, so a later gate clock would move every
+    # register behind it, whose paths the output slack does not show.
+    if {[string match ICG* [get_property $register ref_name]]} {
+        puts "Useful skew: [get_full_name $data_pin] left, a clock gate"
+        continue
+    }
     set output_slack [get_property [get_pins -of_objects $register -filter "direction==output"] slack_max]
     set hold_slack [get_property $data_pin slack_min]
     if {[llength $clock_pin] != 1 || $output_slack < 25.0 || $hold_slack < 25.0} {
@@ -125,39 +132,58 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoi
 puts "Registers given useful skew: $skewed"
 report_worst_slack -max
 
-# Repair
+# Repair and routing
 # Setup aims 10 ps past zero, as the last paths are SRAM reads with a
 # typical-only view. As after the tree, the kit's delay cells serve hold
 # repair alone. The weak delay cells and the new scan input buffers can drive
-# long wires, so slew and load are repaired once more at the end.
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-detailed_placement
+# long wires, so slew and load are repaired once more at the end. A long net
+# can come out of detailed routing slower than global routing estimated it,
+# so a second round repairs on parasitics extracted from the new wires.
+proc repair_and_route {before} {
+    remove_fillers
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design
+    detailed_placement
 
-# Stale wires
-set stale 0
-foreach {name pins} [net_shapes] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
+    # Stale wires
+    set stale 0
+    foreach {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr stale
+        }
     }
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stale
-    }
+    puts "Nets whose pins changed or moved: $stale"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1
 }
-puts "Nets whose pins changed or moved: $stale"
-global_route -end_incremental
 
-# Routing, fill and supplies
-detailed_route -output_drc $::env(RESULTS_DIR)/eco_route_drc.rpt -verbose 1
+repair_and_route $before
+
+# Second round
+set spef $::env(RESULTS_DIR)/eco_round.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "After the first round: setup %.2f ps, hold %.2f ps" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    repair_and_route [net_shapes]
+}
+
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
