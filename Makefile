@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -94,8 +94,16 @@ signoff: eco
 	    echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
 	$(MAKE) xcheck
+	$(MAKE) check-floorplan
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
+	$(MAKE) ir-sustained
+	python3 scripts/hot_spots.py $(SIGNOFF_OUT) --regions flow/hot_spots.tcl
 	test "$$(cat build/signoff.status)" -eq 0
+
+# IR maps under the sustained workload, on the layout of the last sign-off run
+ir-sustained:
+	$(SIGNOFF) run signoff/betanzos-sustained.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/sustained
+	python3 scripts/ir_check.py build/signoff/sustained build/ir_maps sustained
 
 clean:
 	rm -rf build/*
