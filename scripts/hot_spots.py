@@ -173,8 +173,8 @@ def main():
         supply, die, regions, summary = find_regions(args.run)
         for index, region in enumerate(regions, 1):
             region["name"] = f"{region['rail'].lower()}_{region['kind']}_{index}"
-        given = read_regions(args.regions) if args.regions else regions
-        for region in given:
+        given = read_regions(args.regions) if args.regions else []
+        for region in regions + given:
             region["clock"] = clock_cells(args.run, supply, region["box"])
     except ir_check.CannotRun as error:
         print(f"HOT SPOTS CANNOT RUN: {error}")
