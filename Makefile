@@ -89,8 +89,11 @@ ci: bench place early check-floorplan final eco flow-gate equivalence-final xche
 SIGNOFF_OUT := build/signoff/betanzos
 SIGNOFF_JOBS ?= 4
 
+# A release run: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+
 signoff: eco
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee build/signoff.log; \
 	    echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
 	$(MAKE) xcheck

@@ -68,8 +68,8 @@ macro                estimate
 
 It prints one line for each rail and each macro type, and writes
 ``ir_LABEL_VDD.png`` and ``ir_LABEL_VSS.png``. The colour scale runs from 0 to
-3% (at 1.25 times the power), grey marks tiles without rails, and a white
-square marks the worst window. With ``--before RUN`` it also reads an earlier
+3% (at 1.25 times the power) on every map, grey marks tiles without rails, a
+white square marks the worst window and a white ring the worst node. With ``--before RUN`` it also reads an earlier
 run of the same workload, prints the figures before and after, and writes its
 maps with the suffix ``_before``. It exits 0 when everything passes, 1 on a miss
 and 2 when a file, column or line cannot be read.
@@ -83,6 +83,14 @@ exit 2. ::
 
     python3 tests/cases/ir_case.py build/ir_case --hot-spot
     python3 scripts/ir_check.py build/ir_case build/ir_case/maps virus
+
+``scripts/hot_spots.py RUN`` is a report, not a check. It lists the hot spots
+of a sign-off run as the plan defines them (section Hot spots), with the
+nearest bump of the rail and the clock cells among each region's nodes, and
+with ``--write`` it writes the regions for the layout flow. With
+``--regions flow/hot_spots.tcl`` it counts the clock cells inside the regions
+that the flow cleared. It exits 2 when the run cannot be read, and 0
+otherwise, whatever it finds.
 
 X after reset
 -------------
