@@ -14,8 +14,8 @@ check on the current RTL, and the Murphi models pass under ``make model``, where
 their planted variants fail as intended. The four-state check
 ``tests/xcheck_tb.sv`` passes on the current RTL. ``scripts/ir_check.py`` and
 the scan shift run ``tests/scan_shift_tb.sv`` were each seen to fail on their
-bad inputs but have not yet run on the design's layout, and the sign-off IR run
-has not produced a result yet, so rows 10, 11 and 20 are still open.
+bad inputs, and both pass on the layout of sign-off run 5, whose IR analysis
+gives the figures in rows 6, 10, 11 and 20.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ has not produced a result yet, so rows 10, 11 and 20 are still open.
      - A force-open bit in the control register, written over the ring, is
        ORed into every gate enable. SRAM clocks are not gated.
      - ``+test=virus`` case "every clock gate forced open". The macro power
-       check in ``scripts/ir_check.py`` is written, not yet run on the
-       layout.
+       check in ``scripts/ir_check.py`` passes on sign-off run 5, where the
+       least macro power is 3.77 mW (estimates from the typical-only views).
    * - 7
      - A transfer completed on the edge at which the core reset took hold,
        because the readies were cleared with the logic and stayed high one
@@ -129,16 +129,17 @@ has not produced a result yet, so rows 10, 11 and 20 are still open.
      - serious
      - At most 1.5% to the bumps and M5 to M9, the rest to rails and vias.
        Corrected again in row 20.
-     - ``scripts/ir_check.py``, written, not yet run on the layout. The
-       sign-off IR run has not produced a result yet.
+     - ``scripts/ir_check.py`` on sign-off run 5: worst windows 1.63% on VDD
+       and 1.57% on VSS at 1.25 times the virus power, against 2.2%.
    * - 11
      - With bumps assigned to rails by column, the west edge lay 75 um from
        the nearest VSS bump and the east edge, under the lanes' logic, 65 um
        from VDD. The worst drop factor was about twice the interior one.
      - serious
      - A checkerboard, VDD where i + j is even.
-     - sign-off IR run with the bump feed points (no result yet),
-       ``scripts/ir_check.py``, written, not yet run on the layout
+     - the sign-off's IR check with the bump feed points, and
+       ``scripts/ir_check.py``, on sign-off run 5: worst nodes 2.46% on VDD
+       and 2.32% on VSS at 1.25 times the virus power, against 3%
    * - 12
      - The lanes' logic did not fit around the banks. The FIFOs alone needed
        more than the 3,600 um2 beside the bank columns, carrying the bank row
@@ -234,8 +235,10 @@ has not produced a result yet, so rows 10, 11 and 20 are still open.
      - Grid sized for 1.2% in the bumps and M5 to M9 and at most 0.8% peak in
        rails and vias, a window average of about 1.73% and a worst node of
        2.0%.
-     - ``scripts/ir_check.py``, node and window, written, not yet run on the
-       layout. The sign-off IR run has not produced a result yet.
+     - ``scripts/ir_check.py``, node and window, on sign-off run 5: 2.46% and
+       1.63% on VDD at 1.25 times the virus power, or 1.97% and 1.30% at
+       virus power, against the 2.0% and 1.73% that the grid was sized for.
+       Before the hot-spot work (sign-off run 3) the node read 2.85%.
    * - M1
      - A tag reused before the block accepted the previous answer. Tag 7 holds
        an order on leg A in flight, and the gateway sends tag 7 again (leg B,

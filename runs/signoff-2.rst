@@ -55,12 +55,13 @@ The project's IR script on the run's voltage maps
 
 The worst node of each rail lies at the north-west corner, beside clock
 buffers at the west channel's top, where the nearest bumps of that rail are
-farthest. The maps, at 1.25 times the virus power:
+farthest. This run's own maps were written over later. The maps below, at
+1.25 times the virus power, are those of sign-off run 3, a later layout:
 
-.. image:: ../doc/ir_virus_VDD.png
+.. image:: ../doc/ir_virus_VDD_before.png
    :width: 600
 
-.. image:: ../doc/ir_virus_VSS.png
+.. image:: ../doc/ir_virus_VSS_before.png
    :width: 600
 
 Not run again here: the other checks of the whole run, which sign-off run 1
@@ -84,8 +85,8 @@ build/ir_maps sustained``), with the drops also scaled by 1.25::
     VSS        2.12%  (3.6, 194.4)       3.0%         1.35%  (55, 10)                 2.2%  pass
     IR CHECK PASS
 
-.. image:: ../doc/ir_sustained_VDD.png
+.. image:: ../doc/ir_sustained_VDD_before.png
    :width: 600
 
-.. image:: ../doc/ir_sustained_VSS.png
+.. image:: ../doc/ir_sustained_VSS_before.png
    :width: 600

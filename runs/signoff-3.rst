@@ -63,7 +63,7 @@ sample of 120 windows, not the whole die.
 .. image:: ../doc/layout_routed.png
    :width: 600
 
-.. image:: ../doc/ir_virus_VDD.png
+.. image:: ../doc/ir_virus_VDD_before.png
    :width: 600
 
 Sustained workload
@@ -80,5 +80,5 @@ sustained``) wrote the maps below, which replace the earlier ones::
     VSS        2.12%  (3.6, 194.4)       3.0%         1.35%  (55, 5)                  2.2%  pass
     IR CHECK PASS
 
-.. image:: ../doc/ir_sustained_VDD.png
+.. image:: ../doc/ir_sustained_VDD_before.png
    :width: 600
