@@ -6,7 +6,8 @@ lists every such run of the full design (LANES = 6), newest last. Setup is
 at SS with the parasitics of the stage, hold at FF, and area is standard-cell
 area without macros. Runs 4, 5 and 8 are the flow's own per-corner timing; run 6
 is the sign-off command's slack check on the layout of run 5, run 9 the same
-on the layout of run 8. Run 12 reads the worst paths of run 10's layout on the
+on the layout of run 8. Run 13 is the flow's own timing of the layout with the
+IR hot spots cleared. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool.
 
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
@@ -24,6 +25,7 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 10   e58e7fb     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-3.rst``
 11   b72473f     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-4.rst``
 12   e58e7fb     path report  +1.3      0          +3.5      n/a       n/a    n/a         ``timing-paths.rst``
+13   1aabfc8     ECO          +1.0      0          +5.5      0         0      14,612      ``hot-spots.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
