@@ -291,6 +291,40 @@ Lane 4's access-gate subtree on the capture side (hold, rank 1):
                  9.6    0.1  264.0 ^ g_lane[4].u_lane.access_shadow[114]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
                       -14.8  257.3   clock reconvergence pessimism
 
+The layout of sign-off run 5
+----------------------------
+
+The hot-spot work (``hot-spots.rst``) rebuilt the layout from the grid on, so
+the tree and the ECO's repairs changed. The same reports on that layout
+(commit 1aabfc8) and on the parasitics that sign-off run 5 extracted, made
+with ``make paths THREADS=2``, read +6.35 ps
+of setup at SS and +5.60 ps of hold at FF. The setup groups are the same, in a
+different order, so the causes and cures above still hold:
+
+==========================================  ==========  ===========  =====================================
+group                                       ranks       slack (ps)   start point
+==========================================  ==========  ===========  =====================================
+SRAM read into the overlay's stage 3        1, 2, 9,    6.4 to 18.6  resting ask macro, in-flight ask
+                                            12, 13, 15,              macro at rank 19
+                                            19
+overlay stage 3 to stage 4 arithmetic       3, 5 to 7,  7.4 to 16.7  ``stage3_level_resting[2]``
+                                            16
+lane merge                                  4, 8, 17    8.9 to 17.5  lane 2 and lane 4
+                                                                     ``move_sell_ladder[32]``
+lane occupancy and output from              10, 11, 14, 12.5 to 18.9 port ``imp_ready[1]``
+``imp_ready``                               18, 20
+==========================================  ==========  ===========  =====================================
+
+The SRAM read paths now lead, and the useful-skew buffers of the ECO sit on
+``stage3_level_plus[1:0]`` again. The sweep path into lane 5's ask copy is no
+longer among the twenty. Of the twenty worst hold paths, eighteen are scan
+hops (SI pins), such as ``u_overlay.stage2_event[4]`` to
+``u_arbiter.issue_event[4]`` at 5.6 ps, one is the lane 3 ask copy macro's
+write data (``wd_in[54]``, 7.8 ps) and one the overlay's ``stage3_event[4]``
+(9.1 ps). The lane 4 access-gate group is gone from the twenty, because the
+tree was built again, but the cure for the scan hops stands: stitching gate by
+gate and leaf by leaf.
+
 Not checked
 -----------
 
