@@ -26,9 +26,10 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 11   b72473f     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-4.rst``
 12   e58e7fb     path report  +1.3      0          +3.5      n/a       n/a    n/a         ``timing-paths.rst``
 13   1aabfc8     ECO          +1.0      0          +5.5      0         0      14,612      ``hot-spots.rst``
+14   1aabfc8     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-5.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check
-``record`` compares with each later run. It was last written by sign-off run 3
-(run 10).
+``record`` compares with each later run. It was last written by sign-off run 5
+(run 14).
