@@ -167,7 +167,8 @@ gives the figures in rows 6, 10, 11 and 20.
      - About 585 ps.
      - placed timing at SS, -14.8 ps in the first placement, and -7.4 ps at SS
        after the ECO stage of the first routed run. Met after the useful-skew
-       ECO: +3.4 ps by the flow (run 8) and +1.6 ps by sign-off (run 9).
+       ECO: +3.4 ps by the flow (run 8) and +1.6 ps by sign-off (run 9). On
+       the hot-spot layout, +7.4 ps by sign-off run 5.
    * - 15
      - The bank forwarding was stated with the wrong offsets, as reads one and
        three cycles ahead of the writes.
@@ -215,8 +216,8 @@ gives the figures in rows 6, 10, 11 and 20.
        before ``logic_rst``. They change only on clock edges and are scanned.
      - ``+test=reset_core`` case "core reset in mid-traffic",
        ``+test=reset_ring`` cases "ring reset N edges into a fan-out write",
-       and the useful-skew ECO layout, hold at FF +3.5 ps and setup at SS
-       +1.6 ps by sign-off (run 9)
+       and the hot-spot layout, hold at FF +5.6 ps and setup at SS +7.4 ps by
+       sign-off run 5
    * - 19
      - A ring reset during a fan-out write clears the held register while the
        core reads leg, lane and entry from it after the synchronized request.
