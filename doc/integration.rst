@@ -101,7 +101,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the final layout,
-the ECO variant's database. They are built by make and never committed. Each
+the ECO variant's database. They were last built on the build of sign-off run
+6 (release 1.0), in under a minute, and have not yet been read by a
+chip-level run. They are built by make and never committed. Each
 corner's views come from a session with only that corner's Liberty loaded,
 because with both loaded the fast view would take the slow corner's
 clock-to-output and hide hold misses at the top.
@@ -119,8 +121,10 @@ view                content and how it is made
                     into every port arc
 ``betanzos.v``      Verilog of the routed block, with the scan chains stitched
 ``betanzos_ss.spef``  parasitics extracted in each corner's session. ASAP7 has
-``betanzos_ff.spef``  one set of extraction rules, so the two files hold the same
-                    values
+``betanzos_ff.spef``  one set of extraction rules, so the two files give the
+                    same parasitics. A few coupling capacitors can come out
+                    with other node numbers, since each session extracts
+                    on its own
 ``betanzos_func.sdc``  the functional mode, ``scan_en`` held at 0
 ``betanzos_shift.sdc``  the scan shift mode, every clock at 100 MHz and
                     ``scan_en`` timed as an input

@@ -27,6 +27,7 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 12   e58e7fb     path report  +1.3      0          +3.5      n/a       n/a    n/a         ``timing-paths.rst``
 13   1aabfc8     ECO          +1.0      0          +5.5      0         0      14,612      ``hot-spots.rst``
 14   1aabfc8     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-5.rst``
+15   c9c7a62     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-6.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
