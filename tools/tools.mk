@@ -168,6 +168,17 @@ sim: $(RTL_FILES) $(BENCH_FILES)
 	done | tee $(SIM_DIR)/summary.txt
 	! grep -qv 'BENCH PASS$$' $(SIM_DIR)/summary.txt
 
+# The virus and sustained tests with the window monitor bound in, for the
+# power windows of the sign-off configurations
+WINDOW_DIR := build/windows
+.PHONY: window-runs
+window-runs: $(RTL_FILES) $(BENCH_FILES) tests/window_monitor.sv
+	mkdir -p $(WINDOW_DIR)
+	for test in virus sustained; do \
+	    $(POPPY) sim --timescale 1ns/1ps --top betanzos_tb $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) \
+	        tests/window_monitor.sv +test=$$test +period_ns=0.7407 > $(WINDOW_DIR)/$$test.log 2>&1 || exit 1; \
+	done
+
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses inputs in its own folder and paths through links, so it
 # runs in the real build folder with the inputs one folder below.
