@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained window-check window-check-case flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -74,6 +74,17 @@ ir-check-case:
 	python3 tests/cases/ir_case.py build/ir_case --hot-spot
 	python3 scripts/ir_check.py build/ir_case build/ir_case/maps virus; test $$? -eq 1
 
+# Power windows against the force-open interval and the full-rate count
+window-check: window-runs
+	python3 scripts/window_check.py virus $(SIGNOFF_CONFIG) $(SIGNOFF_OUT)/activity/run.log $(WINDOW_DIR)/virus.log
+	python3 scripts/window_check.py sustained signoff/betanzos-sustained.toml \
+	    build/signoff/sustained/activity/run.log $(WINDOW_DIR)/sustained.log
+
+# A window that opens before the gates are forced open must fail
+window-check-case: window-runs
+	python3 scripts/window_check.py virus tests/cases/window_outside.toml $(SIGNOFF_OUT)/activity/run.log \
+	    $(WINDOW_DIR)/virus.log; test $$? -eq 1
+
 # Router DRC of both routings and the ECO's final slack, against the pending list
 flow-gate: eco
 	python3 scripts/flow_gate.py $(FLOW_WORK)/logs/asap7/betanzos/base \
@@ -100,6 +111,7 @@ signoff: eco
 	$(MAKE) check-floorplan
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
 	$(MAKE) ir-sustained
+	$(MAKE) window-check
 	python3 scripts/hot_spots.py $(SIGNOFF_OUT) --regions flow/hot_spots.tcl
 	test "$$(cat build/signoff.status)" -eq 0
 

@@ -11,3 +11,7 @@ top_supply_layer = "M9"
 
 [power]
 workload = "test=sustained"
+
+# Full-rate window, the 800 core cycles over which the bench measures its rates
+from_ns = 8648.751
+to_ns = 9240.751
