@@ -231,7 +231,8 @@ def analyse(run, label):
     die = read_die(run)
     rails = [analyse_rail(run, rail, supply, die) for rail in RAILS]
     macros = read_macro_power(run)
-    return {"workload": workload, "mode": mode, "corner": corner, "supply": supply, "rails": rails, "macros": macros}
+    return {"label": label, "workload": workload, "mode": mode, "corner": corner, "supply": supply, "rails": rails,
+            "macros": macros}
 
 
 # Pictures, written without a plotting package
@@ -329,17 +330,20 @@ def print_run(run, found):
         print(f"{result['rail']:<5} {result['node_pct']:>9.2f}%  {node_at:<16} {NODE_LIMIT_PCT:>5.1f}%  "
               f"{result['window_pct']:>11.2f}%  {window_at:<22} {WINDOW_LIMIT_PCT:>5.1f}%  "
               f"{'pass' if result['passed'] else 'FAIL'}")
+    # The estimates are full-rate figures, so only the virus must reach them.
+    # Under the sustained load a gated macro draws what its accesses cost.
+    judged = found["label"] == "virus"
     print(f"{'macro':<16} {'count':>5}  {'least power':>11}  {'instance':<40} {'estimate':>8}  result")
     for cell, copies in found["macros"].items():
         least, name = min(copies)
         estimate = MACRO_ESTIMATES_MW[cell]
-        print(f"{cell:<16} {len(copies):>5}  {least:>8.3f} mW  {name:<40} {estimate:>5.1f} mW  "
-              f"{'pass' if least >= estimate else 'FAIL'}")
+        verdict = ("pass" if least >= estimate else "FAIL") if judged else "not judged"
+        print(f"{cell:<16} {len(copies):>5}  {least:>8.3f} mW  {name:<40} {estimate:>5.1f} mW  {verdict}")
 
 
 def passed(found):
-    return (all(result["passed"] for result in found["rails"])
-            and all(min(copies)[0] >= MACRO_ESTIMATES_MW[cell] for cell, copies in found["macros"].items()))
+    macros_pass = all(min(copies)[0] >= MACRO_ESTIMATES_MW[cell] for cell, copies in found["macros"].items())
+    return all(result["passed"] for result in found["rails"]) and (macros_pass or found["label"] != "virus")
 
 
 def main():
