@@ -24,3 +24,24 @@ write_timing_model -library_name betanzos_$corner $::env(VIEWS_DIR)/betanzos_$co
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/betanzos.lef
 }
+
+# Clock latency of the port budgets
+# The SDC counts every budget from one register's clock (-reference_pin),
+# which a chip reading the model can't see. It counts from the block's clock
+# pin instead, plus this register's latency at the corner.
+set file [open $::env(VIEW_SDC)]
+set constraints [read $file]
+close $file
+set latency [open $::env(VIEWS_DIR)/betanzos_${corner}_clocks.tsv w]
+puts $latency "clock\tregister\tearly_ps\tlate_ps"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pattern "-clock \\\[get_clocks \\{$name\\}\\\] \[^\n\]*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]"
+    if {![regexp -- $pattern $constraints -> register]} {
+        error "no port budget of $name counts from a register"
+    }
+    set pin [get_pins $register]
+    puts $latency [format "%s\t%s\t%.2f\t%.2f" $name $register \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+close $latency
