@@ -153,6 +153,18 @@ views: $(FINAL_DIR)/6_final.gds
 	! grep -l '^source\|/opt/' $(VIEWS_DIR)/*.sdc
 	ls -l $(VIEWS_DIR)
 
+# Port slack of the final layout at SS and FF on the sign-off's parasitics,
+# each corner in a session of its own, for the views check
+VIEWS_CHECK_DIR ?= build/views_check
+block_files = LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/$(1).spef \
+    SLACK_REPORT=$(VIEWS_CHECK_DIR)/block_$(2).tsv
+
+.PHONY: views-block-timing
+views-block-timing:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(call corner_session,scripts/views_block.tcl,SS,$(call block_files,SS,ss),$(VIEWS_CHECK_DIR)/block_ss.log)
+	$(call corner_session,scripts/views_block.tcl,FF,$(call block_files,FF,ff),$(VIEWS_CHECK_DIR)/block_ff.log)
+
 # Simulation of the RTL testbench, one run per plusargs entry of design.json
 SIM_DIR := build/sim
 SIM_MODELS := tb/models/ICGx1_ASAP7_75t_L.v
