@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained flow-gate flow-gate-case signoff views views-check views-check-case clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -20,6 +20,7 @@ help:
 	@echo "make model       Murphi models of the overlay protocol (outside CI)"
 	@echo "make xcheck      four-state check of the outputs after reset"
 	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
+	@echo "make views       hand-off views;  make views-check  the views read at a top of two copies"
 
 # Function checks
 bench:
@@ -81,6 +82,40 @@ flow-gate: eco
 
 flow-gate-case:
 	python3 scripts/flow_gate.py tests/cases/flow_gate --pending tests/cases/flow_gate/pending; test $$? -eq 1
+
+# Hand-off views read as the chip reads them: two copies at the top, one corner
+# a session, against the final layout's own port slack (views-block-timing)
+VIEWS_CHECK_VIEWS ?= $(VIEWS_DIR)
+VIEWS_TOLERANCE_PS := 10
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# One corner of the top: $(call views_top,ss,SS)
+views_top = python3 scripts/views_check.py top-sdc $(VIEWS_CHECK_VIEWS)/betanzos_func.sdc \
+        $(VIEWS_CHECK_VIEWS)/betanzos_$(1)_clocks.tsv -o $(VIEWS_CHECK_DIR)/top_$(1).sdc && \
+    TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS_CHECK_VIEWS)/betanzos.lef VIEW_LIB=$(VIEWS_CHECK_VIEWS)/betanzos_$(1).lib \
+        CELL_LIBS="$(wildcard $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_2*.lib*)" TOP_NETLIST=tests/betanzos_pair.v \
+        TOP_SDC=$(VIEWS_CHECK_DIR)/top_$(1).sdc SLACK_REPORT=$(VIEWS_CHECK_DIR)/top_$(1).tsv \
+        openroad -no_splash -threads $(THREADS) -exit scripts/views_top.tcl > $(VIEWS_CHECK_DIR)/top_$(1).log
+
+views-check: views-block-timing
+	rm -f $(VIEWS_CHECK_DIR)/status $(VIEWS_CHECK_DIR)/report.txt
+	$(call views_top,ss,SS)
+	$(call views_top,ff,FF)
+	python3 scripts/views_check.py compare --tolerance $(VIEWS_TOLERANCE_PS) --netlist $(VIEWS_CHECK_VIEWS)/betanzos.v \
+	    --block-ss $(VIEWS_CHECK_DIR)/block_ss.tsv --block-ff $(VIEWS_CHECK_DIR)/block_ff.tsv \
+	    --top-ss $(VIEWS_CHECK_DIR)/top_ss.tsv --top-ff $(VIEWS_CHECK_DIR)/top_ff.tsv | tee $(VIEWS_CHECK_DIR)/report.txt; \
+	    echo $${PIPESTATUS[0]} > $(VIEWS_CHECK_DIR)/status; test "$$(cat $(VIEWS_CHECK_DIR)/status)" -eq 0
+
+# A copy of the views with ack_valid's setup 50 ps short at SS and a pin
+# missing from the LEF must fail on both
+views-check-case:
+	python3 tests/cases/views_case.py $(VIEWS_DIR) build/views_case
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check VIEWS_CHECK_VIEWS=build/views_case \
+	    VIEWS_CHECK_DIR=build/views_check_case
+	test "$$(cat build/views_check_case/status)" -eq 1
+	grep -q '^FAIL  ack in setup SS' build/views_check_case/report.txt
+	grep -q '^FAIL  SS: LEF pins (1192) and netlist ports (1193) differ: 1 missing (md_data\[0\])' \
+	    build/views_check_case/report.txt
 
 ci: bench place early check-floorplan final eco flow-gate equivalence-final xcheck
 
