@@ -6,7 +6,8 @@ of targets of the specification lie outside it, and our own scripts check them:
 the hot-spot window limit of the static IR drop (with the macro power that the
 IR run rests on), the control outputs after reset in a four-state simulation,
 the scan chains after stitching, and the floorplan targets of the placed
-design. Each script fails on a miss and also when
+design. A fifth script holds the hand-off views to the layout's own port
+timing. Each script fails on a miss and also when
 it cannot read its input, and each has a bad input in ``tests/cases`` on which
 it must fail.
 
@@ -20,6 +21,8 @@ scan shift          ``make scan-sim``                          ``tests/cases/sca
                                                                ``make scan-sim-case``
 floorplan           ``make check-floorplan``                   the placed DEF with every LVT cell made SLVT,
                                                                ``make check-floorplan-case``
+hand-off views      ``make views-check``                       the views with one setup arc 50 ps short and
+                                                               one LEF pin removed, ``make views-check-case``
 ==================  =========================================  =============================================
 
 IR drop
@@ -196,10 +199,37 @@ SLVT share    32% of cells at most
 layers        signals on M1 to M7, M8 and M9 for VDD and VSS only
 ============  ==============================================================
 
+Hand-off views
+--------------
+
+``make views-check`` reads the views of ``make views`` (or
+``VIEWS_CHECK_VIEWS``) at a top of two copies, ``tests/betanzos_pair.v``, in
+OpenROAD, SS and FF each in a session of its own. The top's SDC is written by
+``scripts/views_check.py`` from the hand-off SDC, with every port budget
+counted from the copy's clock pin plus the latency in the views' clock file,
+as the integration notes, section Reading the views at the top, describe.
+``make views-block-timing`` times the final layout on the sign-off's
+parasitics (``SIGNOFF_PARASITICS``) with ``constraints/betanzos_func.sdc``.
+For each of the ten port groups (``md``, ``oe``, ``ack``, ``imp`` and
+``ring``, inputs and outputs) the check takes the worst setup slack at SS and
+hold slack at FF and fails when:
+
+* the views' slack differs from the layout's by more than 10 ps, counted
+  without the layout's credit for a clock path that the port register shares
+  with the register that the budgets count from,
+* the two copies differ,
+* the LEF's pins differ from the netlist's ports, or the LEF's size from the
+  die,
+* a group has no path, or a report or a line of the hand-off SDC can't be
+  read (exit 2).
+
+The reset and scan ports carry bounds and are not compared.
+
 What has been run
 -----------------
 
-The four checks were run on their bad inputs and on the block. The IR check
+The four checks were run on their bad inputs and on the block, and the views
+check in views check run 1 (``runs/views-check.rst``). The IR check
 read sign-off run 2 (``runs/signoff-2.rst``), and the scan shift passed all 16
 chains of the ECO netlist (``runs/signoff-1.rst``). The floorplan check failed
 on the DEF with every LVT cell made SLVT, and once on a copy of the placed DEF

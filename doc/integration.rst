@@ -101,40 +101,137 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views`` from the final layout,
-the ECO variant's database. They were last built on the build of sign-off run
-6 (release 1.0), in under a minute, and have not yet been read by a
-chip-level run. They are built by make and never committed. Each
+the ECO variant's database. They are built by make and never committed. Each
 corner's views come from a session with only that corner's Liberty loaded,
 because with both loaded the fast view would take the slow corner's
 clock-to-output and hide hold misses at the top.
 
-==================  =============================================================
-view                content and how it is made
-==================  =============================================================
-``betanzos.gds``    the block's layout with the macros merged in, as the flow's
-                    GDS merge wrote it
-``betanzos.lef``    abstract: outline, pins and obstructions on M1 to M9, written
-                    from the final database
-``betanzos_ss.lib``  timing of the ports at SS and FF, written by the timing
-``betanzos_ff.lib``  tool's model writer from the functional SDC without its
-                    ``set_driving_cell`` lines, since a model counts the driver
-                    into every port arc
-``betanzos.v``      Verilog of the routed block, with the scan chains stitched
-``betanzos_ss.spef``  parasitics extracted in each corner's session. ASAP7 has
-``betanzos_ff.spef``  one set of extraction rules, so the two files give the
-                    same parasitics. A few coupling capacitors can come out
-                    with other node numbers, since each session extracts
-                    on its own
-``betanzos_func.sdc``  the functional mode, ``scan_en`` held at 0
-``betanzos_shift.sdc``  the scan shift mode, every clock at 100 MHz and
-                    ``scan_en`` timed as an input
-==================  =============================================================
+==========================  =========================================================
+view                        content and how it is made
+==========================  =========================================================
+``betanzos.gds``            the block's layout with the macros merged in, as the
+                            flow's GDS merge wrote it
+``betanzos.lef``            abstract: outline, pins and obstructions on M1 to M9,
+                            written from the final database
+``betanzos_ss.lib``         timing of the ports at SS and FF, written by the timing
+                            tool's model writer from the functional SDC without its
+``betanzos_ff.lib``         ``set_driving_cell`` lines, since a model counts the
+                            driver into every port arc
+``betanzos_ss_clocks.tsv``  at SS and FF, the early and late latency of each clock
+``betanzos_ff_clocks.tsv``  from its pin to the register that the port budgets
+                            count from
+``betanzos.v``              Verilog of the routed block, with the scan chains
+                            stitched
+``betanzos_ss.spef``        parasitics extracted in each corner's session. ASAP7 has
+                            one set of extraction rules, so the two files give the
+``betanzos_ff.spef``        same parasitics. A few coupling capacitors can come out
+                            with other node numbers, since each session extracts
+                            on its own
+``betanzos_func.sdc``       the functional mode, ``scan_en`` held at 0
+``betanzos_shift.sdc``      the scan shift mode, every clock at 100 MHz and
+                            ``scan_en`` timed as an input
+==========================  =========================================================
 
 The two SDC files are the project's constraints read on the final layout and
 written back, so the port budgets, which count from the built tree's mean
 clock arrival, are resolved into plain ``set_input_delay`` and
 ``set_output_delay`` lines with a register clock pin as ``-reference_pin``.
 They source no other file. ``make views`` fails if one does.
+
+Reading the views at the top
+----------------------------
+
+The abstract has one pin for each of the netlist's 1,193 signal ports, plus
+VDD and VSS, and its size is the die, 295.056 x 196.830 um. Each Liberty file
+holds one cell, ``betanzos``, with setup and hold arcs on the inputs,
+clock-to-output arcs, the clocks' pulse widths and periods, and their
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+A budget counts from the clock at the register that the block's SDC names, and
+that register sits inside the model. At the top we therefore count it from the
+copy's clock pin plus that register's latency from the corner's
+``_clocks.tsv`` file. An input launches at the late latency for setup and at
+the early one for hold, and an output is captured at the early latency for
+setup and at the late one for hold. For ``md_data[0]`` of a copy ``u_ex0`` at
+SS, where ``clk_core`` has 302.39 ps early and 347.09 ps late, that gives::
+
+    set_input_delay  647.09 -clock clk_core -max -reference_pin [get_pins u_ex0/clk_core] [get_ports ex0_md_data[0]]
+    set_input_delay  302.39 -clock clk_core -min -reference_pin [get_pins u_ex0/clk_core] [get_ports ex0_md_data[0]]
+
+and for ``md_ready`` the output delays -2.39 (``-max``) and -347.09
+(``-min``). The latencies hold for a clock edge with no slew at the pin, as the
+models were written. A slower edge delays the block's tree by as much as
+``max_clock_tree_path`` grows, at SS 11 ps at 40 ps of slew and 20 ps at 80 ps,
+and at FF 7 ps and 12 ps, and that growth must be added to both latencies.
+
+The models carry the block's 5% derates in their setup and hold arcs but not in
+their clock-to-output and clock tree arcs. The chip's own ``set_timing_derate
+-early 0.95`` and ``-late 1.05`` derate the latter as for any cell and leave
+the check arcs alone, which is what the block needs. A ``-cell_check`` derate
+on the copies would count the block's derates twice. The models hold no
+clock uncertainty, so the chip's own applies.
+
+The three readings below differ only in how they count a budget's reference
+clock. OpenSTA, which the sign-off runs, takes the reference register's late
+arrival wherever a setup path starts or ends at a port, and its early arrival
+for hold. A chip's register that captures an output is clocked through its
+own tree, early at setup and late at hold, and shares none of the block's
+tree. The views are read that way. The layout tool reads the block that way
+too, but it also credits the clock path that the port register shares with
+the reference register (7 to 20 ps), and the column below leaves that credit
+out. The columns are:
+
+* sign-off: OpenROAD 26Q2 on the sign-off's layout database and parasitics
+  with the functional SDC, one corner a session, as the sign-off times it.
+  Its output figures equal those of sign-off run 6.
+* layout: the layout tool on the final layout and the sign-off's
+  parasitics, without the shared-clock credit (``make views-block-timing``).
+* views: two copies at the top (``make views-check``,
+  ``tests/betanzos_pair.v``), with the latencies, the chip's 5% derates and
+  the block's clock uncertainty.
+
+All three come from views check run 1 (``runs/views-check.rst``), on the
+release 1.0 layout of sign-off run 6 and views built from it. Slack in ps:
+
+=========  ========  ========  ========  ========  ========  ========
+group      setup SS                      hold FF
+           sign-off  layout    views     sign-off  layout    views
+=========  ========  ========  ========  ========  ========  ========
+md in      73.5      71.1      74.7      10.0      11.0      14.2
+md out     217.2     166.1     171.0     78.7      48.4      51.6
+oe in      129.5     127.1     128.1     14.8      15.7      18.7
+oe out     236.9     185.7     189.6     56.8      26.5      30.0
+ack in     31.6      29.0      35.9      19.4      20.4      22.9
+ack out    147.4     96.3      101.7     65.4      35.1      37.9
+imp in     15.2      12.5      17.2      14.7      15.8      19.9
+imp out    66.2      14.9      11.2      39.0      8.7       12.0
+ring in    2,439.8   2,439.5   2,435.1   31.1      31.0      37.6
+ring out   2,782.6   2,765.0   2,768.3   61.2      51.7      53.1
+=========  ========  ========  ========  ========  ========  ========
+
+The views agree with the layout column to 7 ps on every group, which is what
+``make views-check`` holds them to (10 ps). The inputs also agree with the
+sign-off to 7 ps. The ``clk_core`` outputs read 45 to 55 ps less than the sign-off at SS
+and about 27 ps less at FF, and that is what the chip should expect. Every
+group still meets at the top, the least being ``imp_data`` with 11.2 ps of
+setup at SS and 12.0 ps of hold at FF.
+
+What the views leave out:
+
+* Every path into or out of an SRAM rests on a typical-only view with a 10%
+  derate, so the figures that involve them, and the models' internal
+  ``minimum_period``, are estimates.
+* Crosstalk is modelled nowhere, neither in the views nor in the block's
+  sign-off.
+* There is no TT model, and no model of the shift mode: the Liberty is
+  written in the functional mode with ``scan_en`` held at 0. Shift timing at
+  the top needs the netlist, the SPEF and ``betanzos_shift.sdc``.
+* The reset and scan ports carry bounds (``set_max_delay``), not budgets. The
+  models have arcs on them, but the check does not compare them, and the
+  model writer leaves out the bounds given with ``-to``, such as those on
+  ``scan_out``.
+* The views hold no power, and the abstract no supply grid detail beyond its
+  obstructions. The IR budget is given above.
 
 Routed database
 ---------------

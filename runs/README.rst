@@ -7,7 +7,8 @@ at SS with the parasitics of the stage, hold at FF, and area is standard-cell
 area without macros. Runs 4, 5 and 8 are the flow's own per-corner timing; run 6
 is the sign-off command's slack check on the layout of run 5, run 9 the same
 on the layout of run 8. Run 13 is the flow's own timing of the layout with the
-IR hot spots cleared. Run 12 reads the worst paths of run 10's layout on the
+IR hot spots cleared. Run 16 reads the hand-off views of run 15's layout at a
+top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool.
 
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
@@ -28,6 +29,7 @@ run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    ar
 13   1aabfc8     ECO          +1.0      0          +5.5      0         0      14,612      ``hot-spots.rst``
 14   1aabfc8     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-5.rst``
 15   c9c7a62     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-6.rst``
+16   6ae102a     views check  +11.2     0          +12.0     n/a       n/a    n/a         ``views-check.rst``
 ===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
