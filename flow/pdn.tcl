@@ -9,16 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M5 to M7 take under 15% of their tracks, as the broadcast and lane buses
-# cross the field on them. M8 and M9 carry no signals, so their straps are as
+# cross the field on them. M6 and M7 straps are at the widest width of their
+# layers' width tables. M8 and M9 carry no signals, so their straps are as
 # wide as the deck allows (2 um, with 1 um spacing beside a wide edge). The
 # strap centres stay on the 6.4 um pitch, so every bump landing holds two
 # straps of its own rail.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.24 -spacing 0.072 -pitch 5.4 -offset 0.30
-add_pdn_stripe -grid core -layer M6 -width 0.72 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.68 -spacing 0.224 -pitch 10.8 -offset 2.70
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.30
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.70
 add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.22 -pitch 6.4 -offset 1.41
 add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.22 -pitch 6.4 -offset 1.41
 
