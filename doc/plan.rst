@@ -324,6 +324,71 @@ logic of the east region, while six channels with tapped rows would want about
 84 um alone. The first floorplan must settle the channel widths before RTL
 freeze fixes the outline.
 
+Power virus
+-----------
+
+The specification's power virus is back-to-back market updates on legs with
+full fan-out, every level changing, with own orders and rejects interleaved and
+every clock gate open. The testbench's ``virus`` test builds it in two parts.
+It first resets, sweeps, loads the fan-out table of 16 legs through the ring
+(96 frames of about 35 ns) and fills their books, all with the gates closed.
+Only then does it set the force-open bit and send 1,600 market updates, 300 own
+orders and 300 acknowledges (225 of them rejects) as fast as the ports take
+them. Its log marks the two parts::
+
+    CASE every clock gate forced open at 8118.911 ns
+    CASE back-to-back updates with own orders and rejects at 8303.870 ns
+
+Averaged over the whole run of 12,759 ns, the registers and the tree would be
+counted mostly from the loading part. The power and IR checks therefore take
+the activity over a window (``power.from_ns`` and ``to_ns`` in the sign-off
+configuration). We found its ends by running the same test with a monitor
+bound into the block (``tests/window_monitor.sv``, ``make window-runs``). The
+monitor saw these times, with the same two CASE lines:
+
+=======================================  ============
+event                                    time (ns)
+=======================================  ============
+force-open bit rises                     8,152.211
+first event taken after it               8,304.651
+last record of that traffic              11,568.791
+force-open bit falls                     12,607.011
+=======================================  ============
+
+The window runs from the first event to the last record, 8,304.651 to
+11,568.791 ns, which is 4,411 cycles of the bench's ``clk_core``. The bench
+halves the period to the simulator's 1 ps, so its clock runs at 740 ps, as the
+sign-off's log also states. Between the last record and the fall of the
+force-open bit the gates are open but the ports are idle, so that time is left
+out.
+
+The sustained map uses its own window, the 800 cycles over which the
+``sustained`` test measures its rates. The test marks its full-rate case at
+8,426.751 ns, waits 300 cycles and counts from 8,648.751 to 9,240.751 ns.
+
+``make window-check`` reads the sign-off's workload logs and the monitored runs,
+and fails when the virus window leaves the force-open interval, leaves out
+more than a cycle of the traffic or takes in more than a cycle of idle time, or
+when the sustained window is not the bench's count. The two windows changed
+the power of the release 1.0 layout as follows:
+
+========================  ==========  ==============  ==========  ==============
+figure (mW)               virus, run  virus, window   sustained,  sustained,
+                                                      run         window
+========================  ==========  ==============  ==========  ==============
+total                     128.7       184.8           106.5       138.7
+internal                  114.0       147.4           99.4        117.7
+switching                 11.2        33.7            3.4         17.4
+leakage                   3.6         3.6             3.6         3.6
+clock                     9.0         20.2            3.6         9.3
+sequential                15.2        41.7            3.3         17.3
+combinational             6.3         23.7            1.6         13.1
+macros                    98.2        99.2            98.0        99.0
+========================  ==========  ==============  ==========  ==============
+
+The first column is sign-off run 6's, the others are the sign-off's power
+check on the same layout with the windows set (``runs/signoff-7.rst``).
+
 Power grid and IR drop
 ----------------------
 
@@ -332,7 +397,7 @@ lower left corner, VDD where i + j is even and VSS where it is odd. Each rail's
 bumps are 70.7 um apart, and on the estimated die there are 12 a rail. The IR
 feed points lie on the M9 straps of the bump's rail inside its 16 um landing.
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and a dense mesh of
-interleaved VDD and VSS straps on M8 and M9. Straps on M5 to M7 take at most 15%
+interleaved VDD and VSS straps on M8 and M9, with the widths given below. Straps on M5 to M7 take at most 15%
 of the tracks in the channels, because the broadcast and lane buses need the
 rest.
 
@@ -363,6 +428,25 @@ that feed the rails are spaced well under 25 um apart, so a window always spans
 several rail segments. Hot spots are cleared locally by added straps and vias
 and by moving clock buffers out of them, and each fix is timed again at SS and
 FF.
+
+The split above was made for the virus power averaged over the whole run. Over
+the virus's own window the block draws 184.8 mW, not 128.7 mW, and the
+registers, tree and logic 2.8 times as much as before, mostly in the row fields
+between the macros. Release 1.0's grid then dropped 4.01% at the worst node, and
+a solve with one layer group at a time made ideal put most of the drop on the
+strap stack from M5 to M9, which spreads each bump's current sideways
+(``runs/signoff-7.rst``). Release 1.0.1 therefore widens the straps on the same
+pitches:
+
+=====  ========  ========  ==================================================
+layer  width     pitch     limit on the width
+=====  ========  ========  ==================================================
+M5     0.312 um  5.4 um    the layer's width table, and 15% of its tracks
+M6     0.544 um  10.8 um   the widest in the layer's width table
+M7     0.544 um  10.8 um   the widest in the layer's width table
+M8     1.98 um   6.4 um    2 um at most, 1 um spacing beside a wide edge
+M9     1.98 um   6.4 um    the same as M8
+=====  ========  ========  ==================================================
 
 Hot spots
 ~~~~~~~~~
