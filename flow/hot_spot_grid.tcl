@@ -69,7 +69,7 @@ foreach net_name {VDD VSS} {
             lassign [box_centre $box] x y
             if {[$box isVia]} {
                 set name [via_name $box]
-                if {[string match via5_6* $name]} {
+                if {[string match via5_6* $name] || [string match VIA56* $name]} {
                     set m5_m6_via $name
                 }
                 if {$x == $first_x && ![dict exists $stack y]} {
