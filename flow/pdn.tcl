@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.22 -pitch 6.4 -offset
 add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.22 -pitch 6.4 -offset 1.41
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rail stacks keep release 1.0's two columns of cuts, so that their M3 and
+# M4 pads under the wider M5 straps block no more tracks than before
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays break the via spacing rules above M6
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
@@ -34,4 +36,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # Their supply pins are M4 stripes, which the M5 straps cross.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_columns 2
