@@ -131,9 +131,10 @@ The tag protocol and this pipeline are to be model-checked with ``make model``.
 Memories
 --------
 
-The 26 macros sit behind wrapper modules with chip enable tied high. Read data
-is valid after the edge that took the address and is registered at the next
-edge. The kit has no model of ``fakeram7_64x256``, so the testbench uses ours.
+The 26 macros sit behind wrapper modules, each with a clock gate of its own
+(section Clock gating) and chip enable tied high. Read data is valid after the
+edge that took the address and is registered at the next edge. The kit has no
+model of ``fakeram7_64x256``, so the testbench uses ours.
 
 ==============  ===============  =====  ===========================================================  ====  =====
 group           macro            count  word                                                         read  write
@@ -227,15 +228,58 @@ synchronously and no event opens a gate during them. Force-open is bit 0 of the
 control register. It lets the power virus open all gates without ``scan_en``,
 which would also put the scan flops into shift.
 
-SRAM clocks are never gated. The kit views charge 1.345 pJ on each clock edge,
-rising and falling, which is 3.63 mW at 1.35 GHz. With the view's 0.13 mW
-leakage a macro draws about 3.76 mW whenever its clock runs. That is at or above
-the specification's estimate for each macro (3.5 mW for a 256x128 or 64x256,
-2.0 mW for the 256x64), so the IR runs need no macro power added by hand. A
-gated macro clock would run at most every second cycle and give about 1.95 mW,
-below the estimate. The IR script checks on the sign-off run that each macro's
-power is at least its estimate. Macro clock pins are balanced with the register
-tree.
+Each SRAM wrapper has a ``clock_gate`` of its own, and the macro is clocked
+from its output. The wrapper's ``access`` input is the gate's enable, and it is
+high for the edge at which the macro is read or written. It is formed from the
+stage registers that drive the macro's address and write enable, which are
+loaded one edge before the access. Reset, the sweep, force-open and
+``scan_en`` open these gates as they open the others, so the sweep writes
+every macro, and the power virus, with force-open set, clocks every macro on
+every edge. The chip enable stays tied high, because the kit's models return
+unknown data on a low enable.
+
+=====================  ===================  ==============================================  ==========
+macro group            wrapper              access formed from (register, edge it loads)    macro edge
+=====================  ===================  ==============================================  ==========
+market book            ``u_market_bid``,    issue register (``issue_valid``,                2
+                       ``u_market_ask``     ``issue_side``), edge 1
+resting and in-flight  ``u_resting_bid``,   issue register, edge 1, for the read, and       2 read,
+                       ``u_resting_ask``,   ``stage4_book_write`` with ``stage4_side``,     5 write
+                       ``u_inflight_bid``,  edge 4, for the write
+                       ``u_inflight_ask``
+fan-out table          ``u_fanout``         ``issue_valid``, edge 1, and                    2 read,
+                                            ``stage4_fanout_write``, edge 4                 5 write
+journal                ``u_journal``        the tag unit's phase, acceptance list and       lookup,
+                                            queue count (``journal_read``), and             5 write
+                                            ``stage4_book_write``, edge 4
+shadow copies          ``u_bid_copy``,      broadcast register (``broadcast_valid``),       6
+                       ``u_ask_copy``       edge 5
+banks                  ``u_bank``           ``read_valid``, edge 7, and ``compare_valid``,  8 read,
+                                            edge 10                                         11 write
+=====================  ===================  ==============================================  ==========
+
+Each gate is ``u_gate`` inside its wrapper, for example
+``u_overlay.u_market_bid.u_gate`` or ``g_lane[0].u_lane.u_bank.u_gate``. An
+event reads only the market, resting and in-flight macros of its own side.
+Every broadcast writes one shadow copy and reads the other, so both copies of
+a lane open on the broadcast valid, whether or not the lane's entry is valid.
+A bank opens for every compare at edge 11, not only for a changed result,
+because the change is known too late for the gate. The journal opens on every
+read-phase edge at which the tag unit has a head and room in its queue. The
+tag check is left out because its compare is too deep for the gate's enable,
+so a head that the check stalls reads the journal and leaves the word unused.
+That happens only while an own order or acknowledge waits behind one of its
+tag.
+
+A macro whose clock is stopped holds its last read data. Every stage takes read
+data only at the edge after its own read, as the pipeline table shows, and
+forwarded words come from registers, so a held output is never taken as a new
+read. Back pressure stops the arbiter before issue, and an event held in a
+skid buffer, the tag unit's full queue or a lane FIFO touches no macro.
+
+The gate leads the macro's clock pin by the macro's own clock buffer and its
+wire, so its enable must arrive that much before the edge. For this reason the
+enables are kept shallow. The macro pins stay balanced with the register tree.
 
 Scan
 ----
@@ -363,6 +407,53 @@ that feed the rails are spaced well under 25 um apart, so a window always spans
 several rail segments. Hot spots are cleared locally by added straps and vias
 and by moving clock buffers out of them, and each fix is timed again at SS and
 FF.
+
+SRAM clock power
+~~~~~~~~~~~~~~~~
+
+The kit views charge 1.345 pJ on each clock edge, rising and falling, which is
+3.63 mW at 1.35 GHz, and give 0.13 mW of leakage, so a macro clocked on every
+edge draws about 3.76 mW. Release 1.0 clocked every macro so, and the 26 macros
+took about 98 mW of the 106.7 mW that sign-off run 3 gave for the whole
+sustained run, although the pipeline touches each macro on about half of the edges. With the
+SRAM gates, a macro's clock power follows the share of edges at which it is
+accessed.
+
+The table counts these shares from the pipeline table for the full-rate part of
+the sustained workload: one market update every two cycles, on distinct legs
+with a spread in every lane, half of them on each side. A market update writes
+its side of the market book, reads its side of the resting and in-flight books
+and the fan-out table, and is broadcast to every lane, where each bank is read
+at edge 8 and written at edge 11. A group's power is 3.63 mW for each macro's
+worth of edges plus the leakage of its macros.
+
+===============  ======  ===============  =============  ==========
+macro group      macros  edges accessed   macros' worth  SRAM power
+===============  ======  ===============  =============  ==========
+market book      2       a quarter        0.5            2.1 mW
+resting book     2       a quarter        0.5            2.1 mW
+in-flight book   2       a quarter        0.5            2.1 mW
+fan-out table    1       half             0.5            1.9 mW
+journal          1       none             0              0.1 mW
+shadow copies    12      half             6              23.3 mW
+banks            6       every            6              22.6 mW
+all              26                       14             about 54 mW
+===============  ======  ===============  =============  ==========
+
+That is about 54 mW of SRAM power in place of 98, so the sustained power over
+the full-rate window should come to about 63 mW, against the release's target
+of at most 80 mW over that window. These figures are estimates from the
+schedule and the kit views. The measured figures will come from sign-off runs
+of release 1.1, over the same window on the layouts of both releases.
+
+The power virus sets the force-open bit, which opens every SRAM gate, so each
+macro is clocked on every edge of the force-open interval and draws its full
+3.76 mW there, at or above the specification's estimate. Outside that interval
+the virus run resets, sweeps, loads the fan-out table and fills the books with
+the gates closed. The virus power and its IR load must therefore be taken over
+the force-open interval only, and each macro's power is held to its estimate
+on the virus run alone. The sustained IR map uses the measured, gated SRAM
+power.
 
 Hot spots
 ~~~~~~~~~
