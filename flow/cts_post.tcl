@@ -121,7 +121,7 @@ if {[llength $sram_buffers] != 26} {
 }
 source [file join [file dirname [info script]] hot_spot_clock.tcl]
 global_connect
-detailed_placement
+legalize_outside_hot_spots
 
 # SRAM clock arrival
 # The north macros have their clock pins at the die's top edge, over 80 um
@@ -166,7 +166,7 @@ repair_timing_helper -setup
 unset_dont_use {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing_helper -hold -max_buffer_percent 35
 source [file join [file dirname [info script]] dont_use.tcl]
-detailed_placement
+legalize_outside_hot_spots
 check_placement -verbose
 estimate_parasitics -placement
 
