@@ -70,6 +70,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
 $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
 	test -f $@
 
+# DEF of the tree and global route stages, for the floorplan check
+$(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def: %.def: %.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
+
 .PHONY: cts grt route final
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
