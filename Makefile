@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case check-floorplan-cts check-sram-clocks-case outline power-sources ir-check-case ir-sustained flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -38,10 +38,20 @@ early: $(PLACED_DEF)
 $(PLACED_DEF):
 	$(MAKE) place
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+# Floorplan and scan targets on the placed design, or on the DEF of a later
+# stage given as FLOORPLAN_DEF
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) \
 	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef)
+
+# The same after the tree, where every SRAM clock runs from its gate through
+# the macro's own buffer
+CTS_DEF := $(FLOW_RESULTS)/4_cts.def
+
+check-floorplan-cts: $(CTS_DEF)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(CTS_DEF)
 
 # The same check on a copy with every LVT cell made SLVT must fail
 check-floorplan-case: $(PLACED_DEF)
@@ -49,6 +59,15 @@ check-floorplan-case: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py build/all_slvt.def --netlist $(SYNTH_NETLIST) \
 	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef) | tee build/all_slvt.log; \
 	    test $${PIPESTATUS[0]} -eq 1 && grep -q '^FAIL  SLVT share' build/all_slvt.log
+
+# The tree's DEF with one macro clock pin moved onto an ungated leaf net, as
+# the release 1.0 hooks hung it, must fail
+check-sram-clocks-case: $(CTS_DEF)
+	sed -e 's/ ( u_overlay\.u_market_bid\.u_macro clk )//' \
+	    -e 's/( clkbuf_leaf_0_clk_core Y )/& ( u_overlay.u_market_bid.u_macro clk )/' $(CTS_DEF) > build/ungated_sram.def
+	python3 scripts/check_floorplan.py build/ungated_sram.def --netlist $(SYNTH_NETLIST) \
+	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef) | tee build/ungated_sram.log; \
+	    test $${PIPESTATUS[0]} -eq 1 && grep -q '^FAIL  SRAM clocks   25 of 26' build/ungated_sram.log
 
 # Outline from the synthesized cell area, and the bump feed points
 outline: $(SYNTH_NETLIST)
@@ -82,7 +101,7 @@ flow-gate: eco
 flow-gate-case:
 	python3 scripts/flow_gate.py tests/cases/flow_gate --pending tests/cases/flow_gate/pending; test $$? -eq 1
 
-ci: bench place early check-floorplan final eco flow-gate equivalence-final xcheck
+ci: bench place early check-floorplan final check-floorplan-cts eco flow-gate equivalence-final xcheck
 
 # Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
 # command, then the project's own checks on the same layout
@@ -97,7 +116,7 @@ signoff: eco
 	    echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
 	$(MAKE) xcheck
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
 	$(MAKE) ir-sustained
 	python3 scripts/hot_spots.py $(SIGNOFF_OUT) --regions flow/hot_spots.tcl

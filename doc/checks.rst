@@ -20,6 +20,9 @@ scan shift          ``make scan-sim``                          ``tests/cases/sca
                                                                ``make scan-sim-case``
 floorplan           ``make check-floorplan``                   the placed DEF with every LVT cell made SLVT,
                                                                ``make check-floorplan-case``
+SRAM clocks         ``make check-floorplan-cts``               the tree's DEF with one macro clock pin on an
+                                                               ungated leaf net,
+                                                               ``make check-sram-clocks-case``
 ==================  =========================================  =============================================
 
 IR drop
@@ -178,7 +181,10 @@ Floorplan
 ``scripts/check_floorplan.py`` reads the placed DEF, the synthesized netlist
 and the LEFs, and checks the targets below. Utilization counts the synthesized
 cells with every flop taken as a scan flop, over the rows that the macros and
-their keep-outs leave.
+their keep-outs leave. ``make check-floorplan FLOORPLAN_DEF=FILE`` runs it on
+the DEF of a later stage, ``make check-floorplan-cts`` on the tree's, and
+``make signoff`` on the ECO's final DEF. The SRAM clock count means most
+there, because the tree step rebuilds every macro's clock path.
 
 ============  ==============================================================
 item          target
@@ -192,6 +198,8 @@ pin sides     inputs west, implied streams east, ring north, clocks, resets
 macros        10 columns of R0/MY pairs, 6 banks in two columns
 scan chains   15 ``clk_core`` chains within 10%, the ``clk_ring`` chain
               stated, none ending on a synchronizer's first stage
+SRAM clocks   each of the 26 macro clock pins driven, through buffers only,
+              by its own wrapper's gate (``u_gate.u_icg`` beside ``u_macro``)
 SLVT share    32% of cells at most
 layers        signals on M1 to M7, M8 and M9 for VDD and VSS only
 ============  ==============================================================
@@ -203,4 +211,8 @@ The four checks were run on their bad inputs and on the block. The IR check
 read sign-off run 2 (``runs/signoff-2.rst``), and the scan shift passed all 16
 chains of the ECO netlist (``runs/signoff-1.rst``). The floorplan check failed
 on the DEF with every LVT cell made SLVT, and once on a copy of the placed DEF
-whose die was enlarged to 296.460 x 197.640 um (outline FAIL, exit 1).
+whose die was enlarged to 296.460 x 197.640 um (outline FAIL, exit 1). On the
+tree's DEF of release 1.1 the SRAM clock count found 26 of 26 pins behind their
+own gates, one buffer each, and on ``make check-sram-clocks-case`` it found 25
+and named ``u_overlay.u_market_bid.u_macro`` as reaching the ``clk_core``
+port (exit 1).
