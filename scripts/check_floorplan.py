@@ -319,7 +319,7 @@ def check_chains(checks, design, stage):
                       f"{len(flops)} scan flops, chains not stitched yet" + ("" if stage == "floorplan" else " after placement"))
         return
 
-    buffers = re.compile(r"^(BUF|HB|INV)")
+    buffers = re.compile(r"^(BUF|HB|INV|CKINV)")
 
     def next_stops(net, seen):
         """Scan inputs and scan_out pins reached from a net through buffers."""
