@@ -281,6 +281,46 @@ The gate leads the macro's clock pin by the macro's own clock buffer and its
 wire, so its enable must arrive that much before the edge. For this reason the
 enables are kept shallow. The macro pins stay balanced with the register tree.
 
+SRAM clocks in the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder would put the macros, behind their gates, on a tree of their
+own, clocked well before the registers. The SRAM gates are therefore taken off
+``clk_core`` before the tree is built (``flow/cts_pre.tcl``) and joined to the
+register tree after it (``flow/cts_post.tcl``). A gate cannot stand beside its
+macro's clock pin, because the north row's pins lie at the core's top edge, up
+to 84 um from the nearest row, and the channels between column pairs are
+blocked for cells. Each gate takes the place of the ungated leaf buffer nearest
+its macro's pin instead. Its clock input joins that leaf's input net, it is
+placed on the leaf, and it drives a BUFx12f of the macro's own, which drives
+the long wire to the pin. For the market book's bid macro the path is::
+
+    clk_core tree -> u_overlay.u_market_bid.u_gate.u_icg
+                  -> clkbuf_sram_23_clk_core -> u_overlay.u_market_bid.u_macro/clk
+
+The gate and the buffer make the macro late, by 30 to 90 ps when the gate
+hangs beside the leaf. The hook then feeds the gate from one buffer level
+further up the tree at a time, at most three levels, and keeps the level whose
+arrival at the macro pin at SS lies nearest 10 ps after the registers' mean
+arrival. A level is worth 40 to 80 ps, so the macros are balanced no more
+finely than that. The gate's enable is checked at the gate's own clock pin,
+which leads the macro pin by the gate, the buffer and the wire, and comes
+earlier still when the gate was moved up the tree. The floorplan check counts
+the macro clock pins that reach their own gate through buffers alone, and
+expects all 26.
+
+The flow run of the release 1.1 RTL (``runs/sram-gates.rst``) gave these
+figures, at SS for setup and arrival and at FF for hold:
+
+=============================================  ==============  ==============  ==============
+figure                                         after the tree  global route    after the ECO
+=============================================  ==============  ==============  ==============
+macro pins against the registers' mean         -22 to +26 ps   -45 to +24 ps   -47 to +23 ps
+lead of the gate's clock over the macro pin    66 to 133 ps    65 to 99 ps     64 to 91 ps
+worst SRAM gate enable, setup                  +37.0 ps        +3.8 ps         +47.3 ps
+worst SRAM gate enable, hold                   +98.0 ps        +92.7 ps        +99.9 ps
+=============================================  ==============  ==============  ==============
+
 Scan
 ----
 
@@ -492,10 +532,14 @@ pairs (``flow/hot_spot_grid.tcl``, after the grid is built). The new straps
 run to the nearest M6 strap of their rail beyond the region, and take the
 grid's own via stacks to every M2 rail and M6 strap that they cross, and a via
 to every M4 supply pin of a macro under them. After the clock tree is built,
-every clock-net driver inside a node hot spot moves to the nearest point just
-outside it, with two sites of padding so that the legalizer does not pack the
-moved cells together again (``flow/hot_spot_clock.tcl``). The grid elsewhere,
-the bumps and the workload are unchanged.
+every legalization of the tree step is followed by a check
+(``flow/hot_spot_clock.tcl``). Each clock-net driver inside a node hot spot
+moves to the nearest row or site outside it, with two sites of padding so that
+the legalizer does not pack the moved cells together again, and is legalized
+once more with the region blocked and every other cell held in place. A clock
+cell still inside stops the stage. A plain legalization had put six of release
+1.0's moved cells back into the region's lower edge. The grid elsewhere, the
+bumps and the workload are unchanged.
 
 Sizes and margins
 -----------------
