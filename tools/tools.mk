@@ -179,6 +179,20 @@ window-runs: $(RTL_FILES) $(BENCH_FILES) tests/window_monitor.sv
 	        tests/window_monitor.sv +test=$$test +period_ns=0.7407 > $(WINDOW_DIR)/$$test.log 2>&1 || exit 1; \
 	done
 
+# The sustained test with the SRAM clock counter bound in, on the RTL copied
+# to a folder: $(call gate_count_sim,FOLDER,LOG). GATE_SIMULATOR=verilator
+# builds the same run as the sign-off does, into FOLDER/verilator.
+GATE_SIMULATOR ?= poppy
+GATE_SIM_FILES = $(BENCH_FILES) $(addprefix $(1)/,$(RTL_FILES)) $(SIM_MODELS) tests/gate_count.sv
+GATE_SIM_ARGS := +test=sustained +period_ns=0.7407
+
+gate_count_poppy = $(POPPY) sim --timescale 1ns/1ps --top betanzos_tb $(GATE_SIM_FILES) $(GATE_SIM_ARGS) \
+    > $(2) 2>&1
+gate_count_verilator = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+    --top betanzos_tb -Mdir $(1)/verilator $(GATE_SIM_FILES) > $(1)/verilator.log 2>&1 \
+    && $(1)/verilator/Vbetanzos_tb $(GATE_SIM_ARGS) > $(2) 2>&1
+gate_count_sim = $(call gate_count_$(GATE_SIMULATOR),$(1),$(2))
+
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses inputs in its own folder and paths through links, so it
 # runs in the real build folder with the inputs one folder below.
