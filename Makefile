@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained window-check window-check-case flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained window-check window-check-case gate-count flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -19,6 +19,7 @@ help:
 	@echo "make early       early sign-off of constraints and taps on the placed design"
 	@echo "make model       Murphi models of the overlay protocol (outside CI)"
 	@echo "make xcheck      four-state check of the outputs after reset"
+	@echo "make gate-count  SRAM clock edges in the sustained run against the access schedule"
 	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
 
 # Function checks
@@ -84,6 +85,25 @@ window-check: window-runs
 window-check-case: window-runs
 	python3 scripts/window_check.py virus tests/cases/window_outside.toml $(SIGNOFF_OUT)/activity/run.log \
 	    $(WINDOW_DIR)/virus.log; test $$? -eq 1
+
+# SRAM clock edges in the sustained run against the access schedule, on a copy
+# of the RTL. GATE_RTL_REV takes the RTL from a git revision in place of the
+# work tree, and GATE_PATCH is applied to the copy.
+GATE_DIR ?= build/gate_count
+GATE_RTL_REV ?=
+GATE_PATCH ?=
+
+gate-count: tests/gate_count.sv scripts/gate_count.py $(GATE_PATCH)
+	rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)/rtl
+ifeq ($(GATE_RTL_REV),)
+	cp --parents $(RTL_FILES) $(GATE_DIR)
+else
+	for file in $(RTL_FILES); do git show $(GATE_RTL_REV):$$file > $(GATE_DIR)/$$file || exit 1; done
+endif
+	$(if $(GATE_PATCH),patch -s -d $(GATE_DIR) -p1 < $(GATE_PATCH))
+	$(call gate_count_sim,$(GATE_DIR),$(GATE_DIR)/sustained.log); \
+	    python3 scripts/gate_count.py $(GATE_DIR)/sustained.log --status $$? | tee $(GATE_DIR)/report.txt; \
+	    exit $${PIPESTATUS[0]}
 
 # Router DRC of both routings and the ECO's final slack, against the pending list
 flow-gate: eco
