@@ -76,7 +76,11 @@ except OSError as error:
     fail(f"cannot read {args.log}: {error}")
 if args.status != 0:
     fail(f"the simulator exited with {args.status}")
-if not lines or lines[-1].strip() != "BENCH PASS":
+# Verilator closes its log with a report of its own, each line after "- "
+bench_lines = list(lines)
+while bench_lines and bench_lines[-1].startswith("- "):
+    bench_lines.pop()
+if not bench_lines or bench_lines[-1].strip() != "BENCH PASS":
     fail("the sustained run did not end in BENCH PASS")
 
 # Parse
