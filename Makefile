@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained window-check window-check-case gate-count flow-gate flow-gate-case signoff views clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained window-check window-check-case gate-count gate-count-case flow-gate flow-gate-case signoff views clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -104,6 +104,13 @@ endif
 	$(call gate_count_sim,$(GATE_DIR),$(GATE_DIR)/sustained.log); \
 	    python3 scripts/gate_count.py $(GATE_DIR)/sustained.log --status $$? | tee $(GATE_DIR)/report.txt; \
 	    exit $${PIPESTATUS[0]}
+
+# The gated RTL with the journal's access tied high must fail on the journal
+# alone, in the window and while idle
+gate-count-case:
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-count \
+	    GATE_PATCH=tests/cases/gate_count_journal_access.patch GATE_DIR=build/gate_count_case
+	grep -qx 'GATE COUNT FAIL: full-rate journal, idle journal' build/gate_count_case/report.txt
 
 # Router DRC of both routings and the ECO's final slack, against the pending list
 flow-gate: eco
