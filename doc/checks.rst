@@ -275,7 +275,8 @@ make variable       default               use
                                           bench, which took about 19 minutes on 3 threads
 ==================  ====================  ===========================================================
 
-Both RTL versions were run in both simulators, with the same counts:
+Both RTL versions, and the bad input below, were run in both simulators with
+the same counts:
 
 ===========================  ========  ===============  ============================
 group                        expected  release 1.0 RTL  gated RTL (commit 019461b)
