@@ -5,7 +5,8 @@ Before design work the plan was reviewed by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and kept only the faults that they could
 show with a failing case (rows 1 to 15). A second reading of the revised plan
-found rows 16 to 20. Each fix is in the plan as it stands. Rows M1 and M2 are
+found rows 16 to 20, and a reading of the plan for SRAM clock gating (release
+1.1) found rows 21 to 24. Each fix is in the plan as it stands. Rows M1 and M2 are
 counterexamples that the Murphi models of the overlay found later.
 
 The last column names the testbench run and case, model or check that covers
@@ -267,3 +268,31 @@ gives the figures in rows 6, 10, 11 and 20.
        change.
      - no bench case yet. ``model/tag_messages.m`` (its late repeat variant
        fails as intended)
+   * - 21
+     - The power check averaged the whole virus run, 12,759 ns, although the
+       back-to-back traffic with every gate open starts only at 8,304 ns, after
+       the reset, the sweep, the fan-out loading through the ring (96 frames)
+       and the book fill with the gates closed. The registers' and tree's
+       30.5 mW of the 128.7 mW were averaged over about three times the
+       virus's length, so release 1.0 signed off IR on a load well below the
+       virus's. With gated SRAM clocks each macro would also be clocked on
+       about a third of the run's edges, about 1.3 mW against its 3.5 mW
+       estimate.
+     - serious
+     - Power and IR are taken over the force-open traffic only, 8,304.651 to
+       11,568.791 ns, as the plan's section on the power virus derives it.
+       On that load release 1.0 drew 184.8 mW and dropped 4.01%, so release
+       1.0.1 widens the grid's straps.
+     - ``make window-check`` and ``window-check-case``, sign-off run 7
+       (release 1.0 on the window), and the IR script's macro check on the
+       virus run of release 1.0.1
+   * - 22
+     - The IR script held every macro's power to its estimate on both
+       workloads. With gated SRAM clocks the sustained run never clocks the
+       journal after the sweep (0.13 mW against 2.0 mW), so the sustained map
+       would fail the script and stop ``make signoff``.
+     - major
+     - The macro check applies to the virus run only. The sustained map uses
+       the measured, gated power.
+     - ``scripts/ir_check.py`` (the sustained run prints "not judged"), and
+       ``make signoff`` on release 1.1
