@@ -9,24 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M5 to M7 take under 15% of their tracks, as the broadcast and lane buses
-# cross the field on them. M6 and M7 straps are at the widest width of their
-# layers' width tables. M8 and M9 carry no signals, so their straps are as
-# wide as the deck allows (2 um, with 1 um spacing beside a wide edge). The
-# strap centres stay on the 6.4 um pitch, so every bump landing holds two
-# straps of its own rail.
+# cross the field on them. M8 and M9 carry no signals, so their straps are
+# wide and dense; every bump landing holds two straps of its own rail.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.30
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.30
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.70
-add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.22 -pitch 6.4 -offset 1.41
-add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.22 -pitch 6.4 -offset 1.41
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
 
 add_pdn_connect -grid core -layers {M1 M2}
-# The rail stacks keep release 1.0's two columns of cuts, so that their M3 and
-# M4 pads under the wider M5 straps block no more tracks than before
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays break the via spacing rules above M6
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
@@ -36,4 +31,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # Their supply pins are M4 stripes, which the M5 straps cross.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
-add_pdn_connect -grid macros -layers {M4 M5} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M5}
