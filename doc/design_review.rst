@@ -281,11 +281,11 @@ gives the figures in rows 6, 10, 11 and 20.
      - serious
      - Power and IR are taken over the force-open traffic only, 8,304.651 to
        11,568.791 ns, as the plan's section on the power virus derives it.
-       On that load release 1.0 drew 184.8 mW and dropped 4.01%, so release
-       1.0.1 widens the grid's straps.
+       On that load release 1.0 drew 184.8 mW and dropped 4.01%, over the
+       3% limit. A widened grid was tried and withdrawn, and the miss is open.
      - ``make window-check`` and ``window-check-case``, sign-off run 7
-       (release 1.0 on the window), and the IR script's macro check on the
-       virus run of release 1.0.1
+       (release 1.0 on the window), and the IR script's macro check on that
+       run
    * - 22
      - The IR script held every macro's power to its estimate on both
        workloads. With gated SRAM clocks the sustained run never clocks the
@@ -296,3 +296,26 @@ gives the figures in rows 6, 10, 11 and 20.
        the measured, gated power.
      - ``scripts/ir_check.py`` (the sustained run prints "not judged"), and
        ``make signoff`` on release 1.1
+   * - 23
+     - A clock gate beside every macro clock pin cannot be placed, because the
+       north row's pins lie at the core's top edge, 34 to 84 um from the
+       nearest row. The clock-tree hooks also took every macro clock pin off
+       its net and hung it on a new buffer from the nearest ungated leaf, which
+       would bypass all 26 gates and leave the layout unequal to the RTL.
+     - major
+     - Each SRAM gate takes the place of the leaf that feeds the macro's own
+       clock buffer, and the hooks keep the gate in the path. The gate's
+       enable is timed against its lead over the pin.
+     - ``make check-floorplan-cts`` (26 of 26 macro clock pins behind their
+       gate) and ``check-sram-clocks-case``, the equivalence check of the
+       routed netlist, and the enable slack of ``runs/sram-gates.rst``
+   * - 24
+     - The plan's access fractions were wrong. Resting and in-flight macros
+       are read on a quarter of the edges, not three quarters, and each bank is
+       touched on every edge (read at edge 8, written at edge 11), not half.
+     - minor
+     - Recounted: about 14 macros' worth of clock, about 54 mW of SRAM power,
+       about 63 mW sustained. The 80 mW target stands.
+     - ``make gate-count`` (every group at the plan's share over the full-rate
+       window, and no edge while idle), and ``gate-count-case``. The sustained
+       power by macro group has not been measured yet.

@@ -516,68 +516,13 @@ FF.
 The split above was made for the virus power averaged over the whole run. Over
 the virus's own window the block draws 184.8 mW, not 128.7 mW, and the
 registers, tree and logic 2.8 times as much as before, mostly in the row fields
-between the macros. Release 1.0's grid then dropped 4.01% at the worst node, and
-a solve with one layer group at a time made ideal put most of the drop on the
-strap stack from M5 to M9, which spreads each bump's current sideways
-(``runs/signoff-7.rst``). Release 1.0.1 therefore widens the straps on the same
-pitches:
-
-=====  ========  ========  ===========================================
-layer  width     pitch     limit on the width
-=====  ========  ========  ==================================================
-M5     0.312 um  5.4 um    the layer's width table, and 15% of its tracks
-M6     0.544 um  10.8 um   the widest in the layer's width table
-M7     0.544 um  10.8 um   the widest in the layer's width table
-M8     1.98 um   6.4 um    2 um at most, 1 um spacing beside a wide edge
-M9     1.98 um   6.4 um    the same as M8
-=====  ========  ========  ==================================================
-=======
-SRAM clock power
-~~~~~~~~~~~~~~~~
-
-The kit views charge 1.345 pJ on each clock edge, rising and falling, which is
-3.63 mW at 1.35 GHz, and give 0.13 mW of leakage, so a macro clocked on every
-edge draws about 3.76 mW. Release 1.0 clocked every macro so, and the 26 macros
-took about 98 mW of the 106.7 mW that sign-off run 3 gave for the whole
-sustained run, although the pipeline touches each macro on about half of the edges. With the
-SRAM gates, a macro's clock power follows the share of edges at which it is
-accessed.
-
-The table counts these shares from the pipeline table for the full-rate part of
-the sustained workload: one market update every two cycles, on distinct legs
-with a spread in every lane, half of them on each side. A market update writes
-its side of the market book, reads its side of the resting and in-flight books
-and the fan-out table, and is broadcast to every lane, where each bank is read
-at edge 8 and written at edge 11. A group's power is 3.63 mW for each macro's
-worth of edges plus the leakage of its macros.
-
-===============  ======  ===============  =============  ==========
-macro group      macros  edges accessed   macros' worth  SRAM power
-===============  ======  ===============  =============  ==========
-market book      2       a quarter        0.5            2.1 mW
-resting book     2       a quarter        0.5            2.1 mW
-in-flight book   2       a quarter        0.5            2.1 mW
-fan-out table    1       half             0.5            1.9 mW
-journal          1       none             0              0.1 mW
-shadow copies    12      half             6              23.3 mW
-banks            6       every            6              22.6 mW
-all              26                       14             about 54 mW
-===============  ======  ===============  =============  ==========
-
-That is about 54 mW of SRAM power in place of 98, so the sustained power over
-the full-rate window should come to about 63 mW, against the release's target
-of at most 80 mW over that window. These figures are estimates from the
-schedule and the kit views. The measured figures will come from sign-off runs
-of release 1.1, over the same window on the layouts of both releases.
-
-The power virus sets the force-open bit, which opens every SRAM gate, so each
-macro is clocked on every edge of the force-open interval and draws its full
-3.76 mW there, at or above the specification's estimate. Outside that interval
-the virus run resets, sweeps, loads the fan-out table and fills the books with
-the gates closed. The virus power and its IR load must therefore be taken over
-the force-open interval only, and each macro's power is held to its estimate
-on the virus run alone. The sustained IR map uses the measured, gated SRAM
-power.
+between the macros. The grid then drops 4.01% at the worst node and 2.94% at
+the worst window, over the limits. A solve with one layer group at a time made
+ideal puts most of the drop on the strap stack from M5 to M9, which spreads each
+bump's current sideways. Widening the M5 and M6 straps met the limits in a
+solve but cost the layout about 300 ps of setup, so that grid was withdrawn
+(``runs/signoff-7.rst``). The grid is still the one sized above, and the miss
+is open.
 
 Hot spots
 ~~~~~~~~~

@@ -9,33 +9,38 @@ is the sign-off command's slack check on the layout of run 5, run 9 the same
 on the layout of run 8. Run 13 is the flow's own timing of the layout with the
 IR hot spots cleared. Runs 17 to 19 are the first layout of release 1.1,
 with the SRAM gates in the clock tree, on release 1.0's grid; their areas
-leave out taps and fill. Run 16 reads the hand-off views of run 15's layout at a
+leave out taps and fill. Run 20 is the sign-off's power and IR checks on
+run 15's layout over the power virus's own window, and runs 21 and 22 the
+widened grid that was tried and withdrawn after it. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool.
 
-===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
-run  commit      stage        WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)  record
-===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
-1    8da7650     synthesis    +1        0          n/a       n/a       n/a    9,556       ``synthesis.rst``
-2    b085a71     placement    -216      -109,000   n/a       n/a       n/a    n/a         ``placement.rst``
-3    b085a71     placement    -14.8     -97.8      -6.5      0 (est.)  n/a    12,650      ``placement.rst``
-4    04fac8f     route        -16.5     -36.7      -1.6      0         0      14,794      ``routing.rst``
-5    4878d4c     ECO          -7.4      -18.2      +4.0      0         0      14,977      ``routing.rst``
-6    4878d4c     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-1.rst``
-7    05d0f2f     sign-off     -2.5      -3.4       +2.8      0         0      n/a         ``signoff-2.rst``
-8    e58e7fb     ECO          +3.4      0          +5.1      0         0      14,980      ``useful-skew.rst``
-9    e58e7fb     sign-off     +1.6      0          +3.5      0         0      n/a         ``useful-skew.rst``
-10   e58e7fb     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-3.rst``
-11   b72473f     sign-off     +1.6      0          +3.5      0         0      14,842      ``signoff-4.rst``
-12   e58e7fb     path report  +1.3      0          +3.5      n/a       n/a    n/a         ``timing-paths.rst``
-13   1aabfc8     ECO          +1.0      0          +5.5      0         0      14,612      ``hot-spots.rst``
-14   1aabfc8     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-5.rst``
-15   c9c7a62     sign-off     +7.4      0          +5.6      0         0      14,474      ``signoff-6.rst``
-16   6ae102a     views check  +11.2     0          +12.0     n/a       n/a    n/a         ``views-check.rst``
-17   6f9df19     tree         -47.0     -685       +0.8      n/a       n/a    14,077      ``sram-gates.rst``
-18   6f9df19     global rte.  -23.4     -164       +2.2      0         n/a    n/a         ``sram-gates.rst``
-19   6f9df19     ECO          +8.2      0          +1.3      0         0      15,270      ``sram-gates.rst``
-===  ==========  ===========  ========  =========  ========  ========  =====  ==========  ==========================
+===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
+run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)  record
+===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
+1    8da7650     synthesis      +1        0          n/a       n/a       n/a    9,556       ``synthesis.rst``
+2    b085a71     placement      -216      -109,000   n/a       n/a       n/a    n/a         ``placement.rst``
+3    b085a71     placement      -14.8     -97.8      -6.5      0 (est.)  n/a    12,650      ``placement.rst``
+4    04fac8f     route          -16.5     -36.7      -1.6      0         0      14,794      ``routing.rst``
+5    4878d4c     ECO            -7.4      -18.2      +4.0      0         0      14,977      ``routing.rst``
+6    4878d4c     sign-off       -2.5      -3.4       +2.8      0         0      n/a         ``signoff-1.rst``
+7    05d0f2f     sign-off       -2.5      -3.4       +2.8      0         0      n/a         ``signoff-2.rst``
+8    e58e7fb     ECO            +3.4      0          +5.1      0         0      14,980      ``useful-skew.rst``
+9    e58e7fb     sign-off       +1.6      0          +3.5      0         0      n/a         ``useful-skew.rst``
+10   e58e7fb     sign-off       +1.6      0          +3.5      0         0      14,842      ``signoff-3.rst``
+11   b72473f     sign-off       +1.6      0          +3.5      0         0      14,842      ``signoff-4.rst``
+12   e58e7fb     path report    +1.3      0          +3.5      n/a       n/a    n/a         ``timing-paths.rst``
+13   1aabfc8     ECO            +1.0      0          +5.5      0         0      14,612      ``hot-spots.rst``
+14   1aabfc8     sign-off       +7.4      0          +5.6      0         0      14,474      ``signoff-5.rst``
+15   c9c7a62     sign-off       +7.4      0          +5.6      0         0      14,474      ``signoff-6.rst``
+16   6ae102a     views check    +11.2     0          +12.0     n/a       n/a    n/a         ``views-check.rst``
+17   6f9df19     tree           -47.0     -685       +0.8      n/a       n/a    14,077      ``sram-gates.rst``
+18   6f9df19     global route   -23.4     -164       +2.2      0         n/a    n/a         ``sram-gates.rst``
+19   6f9df19     ECO            +8.2      0          +1.3      0         0      15,270      ``sram-gates.rst``
+20   a10a019     power and IR   n/a       n/a        n/a       n/a       n/a    n/a         ``signoff-7.rst``
+21   4522b95     ECO            n/a       n/a        n/a       0         20     n/a         ``signoff-7.rst``
+22   f6825c2     route          -301.5    -200,085   n/a       0         0      n/a         ``signoff-7.rst``
+===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check

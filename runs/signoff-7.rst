@@ -67,6 +67,15 @@ of 3% a node and 2.2% a window on both rails. The sign-off's own IR check
 passed (3.21% at the virus power, against its 5% limit), so this is a miss of
 the specification's targets, which only the project's IR script judges.
 
+The maps of run 7, drawn by the IR script on the scale of the hot-spot maps
+(0 to 3%, so red is at or over the limit), are ``doc/ir_window_virus_VDD.png``,
+``doc/ir_window_virus_VSS.png``, ``doc/ir_window_sustained_VDD.png`` and
+``doc/ir_window_sustained_VSS.png``. The maps of sign-off run 6, over the
+whole run, stay in ``doc/ir_virus_VDD.png`` and the like.
+
+.. image:: ../doc/ir_window_virus_VDD.png
+   :width: 480
+
 The miss is not a hot spot. By the plan's definition 9,362 VDD nodes and 12,415
 VSS nodes are hot, in every row field of the die, and 798 and 776 windows. No
 region could be cleared locally while the grid around it stays as it was.
@@ -99,16 +108,16 @@ widths that the routing and the deck allow: M8 and M9 may be at most 2 um wide
 with 1 um beside a wide edge, and M5 to M7 must keep 85% of their tracks for the
 buses.
 
-Fix
----
+Widened grid, tried and withdrawn
+---------------------------------
 
-The grid is widened on every strap layer where the kit allows it, with the
-strap pitches, the bumps and the workload unchanged (``flow/pdn.tcl``). M5 and
-M6 take widths from their layers' width tables, M7 was already at its widest,
-and M8 and M9 stay under the deck's 2 um:
+We widened the grid on every strap layer where the kit allows it, with the
+strap pitches, the bumps and the workload unchanged. M5 and M6 took widths from
+their layers' width tables, M7 was already at its widest, and M8 and M9 stayed
+under the deck's 2 um:
 
 =====  =========================  =========================
-layer  release 1.0                release 1.0.1
+layer  release 1.0                widened
 =====  =========================  =========================
 M5     0.12 um, pitch 5.4 um      0.312 um, pitch 5.4 um
 M6     0.288 um, pitch 10.8 um    0.544 um, pitch 10.8 um
@@ -117,10 +126,50 @@ M8     1.6 um, pitch 6.4 um       1.98 um, pitch 6.4 um
 M9     1.6 um, pitch 6.4 um       1.98 um, pitch 6.4 um
 =====  =========================  =========================
 
-A pair of M5 straps now takes 12.9% of the layer's tracks and a pair of M6
-straps 11.0%, under the plan's 15%. The same solve with the resistances scaled
-to these widths gave 2.69% (VDD) and 2.75% (VSS) at the worst node and 1.96%
-and 1.98% at the worst window, an estimate only, since it keeps release 1.0's
-vias and placement. M5 at 0.216 um gave 2.92% and 2.93%, too close to the
-limit. The change needs a new layout from the floorplan on, which the record
-of the next run gives.
+The solve with the resistances scaled to these widths gave 2.69% (VDD) and
+2.75% (VSS) at the worst node and 1.96% and 1.98% at the worst window, an
+estimate that keeps release 1.0's vias and placement. M5 at 0.216 um gave
+2.92% and 2.93%, too close to the limit.
+
+The first layout (commit 4522b95) did not route. The rail stacks under the
+wider M5 straps had grown from two or three columns of cuts to six or eight,
+and their M3 and M4 pads blocked tracks. The ECO's route ended with 20
+violations, shorts on M2 and M4 in the lane fields and M4 shapes of VSS on
+the journal SRAM's obstruction::
+
+    [WARNING DRT-9910] 20 violations are left after 13 rounds; this call does not close the route.
+
+The second layout (commit f6825c2) kept two columns of cuts in the rail stacks
+and the macro vias. It routed with no violation, but timing was far worse than
+release 1.0's at every stage, with the same netlist:
+
+==========================  ============  ==============
+figure (flow, SS)           release 1.0   widened grid
+==========================  ============  ==============
+placement, WNS              -540 ps       -955 ps
+placement, TNS              -458,099 ps   -2,224,650 ps
+tree, wire                  48,190 um     66,952 um
+tree, latency               348 to 379 ps 405 to 428 ps
+global route, WNS           -45.0 ps      -415.8 ps
+base route, WNS             -16.3 ps      -301.5 ps
+global route congestion     1,151         6,157
+==========================  ============  ==============
+
+The straps on M6, the busiest layer at 57% of its tracks, and on M5 take
+tracks that the placer and the tree builder then route around. The ECO's
+useful skew cannot make up 300 ps, and it stopped on a script error in that
+stage (``get_property`` on a list, ``flow/eco.tcl`` line 131) that release
+1.0's layout never reached. We withdrew the widened grid (commit 1cf98f2), so
+the layout is release 1.0's.
+
+Not done
+--------
+
+The IR targets on the virus's window stay missed, 4.01% and 3.87% at the worst
+node and 2.94% and 2.82% at the worst window. A grid that meets them must give
+M8 and M9 most of the gain, since they carry no signals, and must leave M6's
+tracks alone. The resistance-scaled solves suggest that the widths the deck
+allows on M8 and M9 are not enough alone (3.6% or more at the worst node), so the remaining
+choices are more M7 straps, denser M5 straps only in the row fields, or more
+bumps, which the specification fixes. None of these was tried. The ECO's
+script error on a list of clock pins was not mended.
