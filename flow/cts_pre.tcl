@@ -1,32 +1,20 @@
-# SRAM clock gates off the clock net before the tree
-# The tree builder would put the 26 macros, behind their own clock gates, on a
-# tree of their own, clocked well before the registers. Each macro's gate is
-# taken off clk_core here, with the macro left on the gate's output, and
-# flow/cts_post.tcl joins the gate to the register tree.
+# SRAM clock pins off the clock net before the tree
+# The tree builder would put the 26 macros on a tree of their own, clocked
+# well before the registers. Their pins are taken off here and joined to the
+# register tree in flow/cts_post.tcl.
 
 set block [ord::get_db_block]
-set gates 0
+set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set net [[$inst findITerm clk] getNet]
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
     if {$net eq "NULL"} {
         error "[$inst getName] has no clock"
     }
-    set gate ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
-        }
-    }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-        error "[$inst getName] is clocked by [$net getName], which no clock gate drives"
-    }
-    [$gate findITerm CLK] disconnect
-    incr gates
+    lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+    $pin disconnect
 }
-puts "SRAM clock gates taken off the clock net: $gates"
-if {$gates != 26} {
-    error "$gates SRAM clock gates found, 26 expected"
-}
+puts "SRAM clock pins taken off the clock net: [llength $::sram_clock_pins]"

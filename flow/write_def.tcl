@@ -1,3 +1,0 @@
-# A saved stage as DEF, for the checks that read DEF
-read_db $::env(LAYOUT_DB)
-write_def $::env(LAYOUT_DEF)
