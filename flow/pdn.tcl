@@ -8,17 +8,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M5 to M7 take under 15% of their tracks, as the broadcast and lane buses
-# cross the field on them. M8 and M9 carry no signals, so their straps are
-# wide and dense; every bump landing holds two straps of its own rail.
+# Over the power virus's own window the logic between the macros draws about
+# 4 W/mm2 at 1.25 times the virus power. The M5 straps then stand one pair every
+# 2.7 um, so that each M1/M2 rail is tapped by a via stack twice as often and
+# each M5 to M6 via carries half the current; they take about 14% of the M5
+# tracks, under the 15% that the buses leave. M6 and M7 keep under 15% of their
+# tracks. M8 and M9 carry no signals: their straps are 1.98 um wide, just under
+# the layers' 2.0 um limit, 1.02 um apart, and every bump landing holds two
+# straps of its own rail.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.30
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.70
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.02 -pitch 6.0 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.02 -pitch 6.0 -offset 1.6
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
