@@ -116,7 +116,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoi
         puts "Useful skew: [get_full_name $data_pin] left, a clock gate"
         continue
     }
-    set output_slack [get_property [get_pins -of_objects $register -filter "direction==output"] slack_max]
+    if {[string match fakeram* [get_property $register ref_name]]} {
+        puts "Useful skew: [get_full_name $data_pin] left, an SRAM macro"
+        continue
+    }
+    # Should a register have more than one output, the least slack counts
+    set output_slack [tcl::mathfunc::min {*}[lmap output [get_pins -of_objects $register -filter "direction==output"] {
+        get_property $output slack_max
+    }]]
     set hold_slack [get_property $data_pin slack_min]
     if {[llength $clock_pin] != 1 || $output_slack < 25.0 || $hold_slack < 25.0} {
         puts "Useful skew: [get_full_name $data_pin] left, output slack $output_slack, hold slack $hold_slack"
