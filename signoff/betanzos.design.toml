@@ -87,175 +87,175 @@ reason = "the result is captured by the ring node only on the synchronized ackno
 # VDD bumps stand where i + j is even and VSS bumps where it is odd. The
 # points lie on the M9 straps of the bump's own rail inside its landing.
 sources.VDD = [
-    ["M9", 31.480, 19.000],
-    ["M9", 31.480, 25.000],
-    ["M9", 31.480, 31.000],
-    ["M9", 25.080, 19.000],
-    ["M9", 25.080, 25.000],
-    ["M9", 25.080, 31.000],
-    ["M9", 18.680, 19.000],
-    ["M9", 18.680, 25.000],
-    ["M9", 18.680, 31.000],
-    ["M9", 31.480, 119.000],
-    ["M9", 31.480, 125.000],
-    ["M9", 31.480, 131.000],
-    ["M9", 25.080, 119.000],
-    ["M9", 25.080, 125.000],
-    ["M9", 25.080, 131.000],
-    ["M9", 18.680, 119.000],
-    ["M9", 18.680, 125.000],
-    ["M9", 18.680, 131.000],
-    ["M9", 76.280, 69.000],
-    ["M9", 76.280, 75.000],
-    ["M9", 76.280, 81.000],
-    ["M9", 69.880, 69.000],
-    ["M9", 69.880, 75.000],
-    ["M9", 69.880, 81.000],
-    ["M9", 76.280, 169.000],
-    ["M9", 76.280, 175.000],
-    ["M9", 76.280, 181.000],
-    ["M9", 69.880, 169.000],
-    ["M9", 69.880, 175.000],
-    ["M9", 69.880, 181.000],
-    ["M9", 127.480, 19.000],
-    ["M9", 127.480, 25.000],
-    ["M9", 127.480, 31.000],
-    ["M9", 121.080, 19.000],
-    ["M9", 121.080, 25.000],
-    ["M9", 121.080, 31.000],
-    ["M9", 127.480, 119.000],
-    ["M9", 127.480, 125.000],
-    ["M9", 127.480, 131.000],
-    ["M9", 121.080, 119.000],
-    ["M9", 121.080, 125.000],
-    ["M9", 121.080, 131.000],
-    ["M9", 178.680, 69.000],
-    ["M9", 178.680, 75.000],
-    ["M9", 178.680, 81.000],
-    ["M9", 172.280, 69.000],
-    ["M9", 172.280, 75.000],
-    ["M9", 172.280, 81.000],
-    ["M9", 178.680, 169.000],
-    ["M9", 178.680, 175.000],
-    ["M9", 178.680, 181.000],
-    ["M9", 172.280, 169.000],
-    ["M9", 172.280, 175.000],
-    ["M9", 172.280, 181.000],
-    ["M9", 229.880, 19.000],
-    ["M9", 229.880, 25.000],
-    ["M9", 229.880, 31.000],
-    ["M9", 223.480, 19.000],
-    ["M9", 223.480, 25.000],
-    ["M9", 223.480, 31.000],
-    ["M9", 229.880, 119.000],
-    ["M9", 229.880, 125.000],
-    ["M9", 229.880, 131.000],
-    ["M9", 223.480, 119.000],
-    ["M9", 223.480, 125.000],
-    ["M9", 223.480, 131.000],
-    ["M9", 281.080, 69.000],
-    ["M9", 281.080, 75.000],
-    ["M9", 281.080, 81.000],
-    ["M9", 274.680, 69.000],
-    ["M9", 274.680, 75.000],
-    ["M9", 274.680, 81.000],
-    ["M9", 268.280, 69.000],
-    ["M9", 268.280, 75.000],
-    ["M9", 268.280, 81.000],
-    ["M9", 281.080, 169.000],
-    ["M9", 281.080, 175.000],
-    ["M9", 281.080, 181.000],
-    ["M9", 274.680, 169.000],
-    ["M9", 274.680, 175.000],
-    ["M9", 274.680, 181.000],
-    ["M9", 268.280, 169.000],
-    ["M9", 268.280, 175.000],
-    ["M9", 268.280, 181.000],
+    ["M9", 29.680, 19.000],
+    ["M9", 29.680, 25.000],
+    ["M9", 29.680, 31.000],
+    ["M9", 23.680, 19.000],
+    ["M9", 23.680, 25.000],
+    ["M9", 23.680, 31.000],
+    ["M9", 29.680, 119.000],
+    ["M9", 29.680, 125.000],
+    ["M9", 29.680, 131.000],
+    ["M9", 23.680, 119.000],
+    ["M9", 23.680, 125.000],
+    ["M9", 23.680, 131.000],
+    ["M9", 77.680, 69.000],
+    ["M9", 77.680, 75.000],
+    ["M9", 77.680, 81.000],
+    ["M9", 71.680, 69.000],
+    ["M9", 71.680, 75.000],
+    ["M9", 71.680, 81.000],
+    ["M9", 77.680, 169.000],
+    ["M9", 77.680, 175.000],
+    ["M9", 77.680, 181.000],
+    ["M9", 71.680, 169.000],
+    ["M9", 71.680, 175.000],
+    ["M9", 71.680, 181.000],
+    ["M9", 131.680, 19.000],
+    ["M9", 131.680, 25.000],
+    ["M9", 131.680, 31.000],
+    ["M9", 125.680, 19.000],
+    ["M9", 125.680, 25.000],
+    ["M9", 125.680, 31.000],
+    ["M9", 119.680, 19.000],
+    ["M9", 119.680, 25.000],
+    ["M9", 119.680, 31.000],
+    ["M9", 131.680, 119.000],
+    ["M9", 131.680, 125.000],
+    ["M9", 131.680, 131.000],
+    ["M9", 125.680, 119.000],
+    ["M9", 125.680, 125.000],
+    ["M9", 125.680, 131.000],
+    ["M9", 119.680, 119.000],
+    ["M9", 119.680, 125.000],
+    ["M9", 119.680, 131.000],
+    ["M9", 179.680, 69.000],
+    ["M9", 179.680, 75.000],
+    ["M9", 179.680, 81.000],
+    ["M9", 173.680, 69.000],
+    ["M9", 173.680, 75.000],
+    ["M9", 173.680, 81.000],
+    ["M9", 179.680, 169.000],
+    ["M9", 179.680, 175.000],
+    ["M9", 179.680, 181.000],
+    ["M9", 173.680, 169.000],
+    ["M9", 173.680, 175.000],
+    ["M9", 173.680, 181.000],
+    ["M9", 227.680, 19.000],
+    ["M9", 227.680, 25.000],
+    ["M9", 227.680, 31.000],
+    ["M9", 221.680, 19.000],
+    ["M9", 221.680, 25.000],
+    ["M9", 221.680, 31.000],
+    ["M9", 227.680, 119.000],
+    ["M9", 227.680, 125.000],
+    ["M9", 227.680, 131.000],
+    ["M9", 221.680, 119.000],
+    ["M9", 221.680, 125.000],
+    ["M9", 221.680, 131.000],
+    ["M9", 281.680, 69.000],
+    ["M9", 281.680, 75.000],
+    ["M9", 281.680, 81.000],
+    ["M9", 275.680, 69.000],
+    ["M9", 275.680, 75.000],
+    ["M9", 275.680, 81.000],
+    ["M9", 269.680, 69.000],
+    ["M9", 269.680, 75.000],
+    ["M9", 269.680, 81.000],
+    ["M9", 281.680, 169.000],
+    ["M9", 281.680, 175.000],
+    ["M9", 281.680, 181.000],
+    ["M9", 275.680, 169.000],
+    ["M9", 275.680, 175.000],
+    ["M9", 275.680, 181.000],
+    ["M9", 269.680, 169.000],
+    ["M9", 269.680, 175.000],
+    ["M9", 269.680, 181.000],
 ]
 sources.VSS = [
-    ["M9", 28.280, 69.000],
-    ["M9", 28.280, 75.000],
-    ["M9", 28.280, 81.000],
-    ["M9", 21.880, 69.000],
-    ["M9", 21.880, 75.000],
-    ["M9", 21.880, 81.000],
-    ["M9", 28.280, 169.000],
-    ["M9", 28.280, 175.000],
-    ["M9", 28.280, 181.000],
-    ["M9", 21.880, 169.000],
-    ["M9", 21.880, 175.000],
-    ["M9", 21.880, 181.000],
-    ["M9", 79.480, 19.000],
-    ["M9", 79.480, 25.000],
-    ["M9", 79.480, 31.000],
-    ["M9", 73.080, 19.000],
-    ["M9", 73.080, 25.000],
-    ["M9", 73.080, 31.000],
-    ["M9", 79.480, 119.000],
-    ["M9", 79.480, 125.000],
-    ["M9", 79.480, 131.000],
-    ["M9", 73.080, 119.000],
-    ["M9", 73.080, 125.000],
-    ["M9", 73.080, 131.000],
-    ["M9", 130.680, 69.000],
-    ["M9", 130.680, 75.000],
-    ["M9", 130.680, 81.000],
-    ["M9", 124.280, 69.000],
-    ["M9", 124.280, 75.000],
-    ["M9", 124.280, 81.000],
-    ["M9", 117.880, 69.000],
-    ["M9", 117.880, 75.000],
-    ["M9", 117.880, 81.000],
-    ["M9", 130.680, 169.000],
-    ["M9", 130.680, 175.000],
-    ["M9", 130.680, 181.000],
-    ["M9", 124.280, 169.000],
-    ["M9", 124.280, 175.000],
-    ["M9", 124.280, 181.000],
-    ["M9", 117.880, 169.000],
-    ["M9", 117.880, 175.000],
-    ["M9", 117.880, 181.000],
-    ["M9", 181.880, 19.000],
-    ["M9", 181.880, 25.000],
-    ["M9", 181.880, 31.000],
-    ["M9", 175.480, 19.000],
-    ["M9", 175.480, 25.000],
-    ["M9", 175.480, 31.000],
-    ["M9", 169.080, 19.000],
-    ["M9", 169.080, 25.000],
-    ["M9", 169.080, 31.000],
-    ["M9", 181.880, 119.000],
-    ["M9", 181.880, 125.000],
-    ["M9", 181.880, 131.000],
-    ["M9", 175.480, 119.000],
-    ["M9", 175.480, 125.000],
-    ["M9", 175.480, 131.000],
-    ["M9", 169.080, 119.000],
-    ["M9", 169.080, 125.000],
-    ["M9", 169.080, 131.000],
-    ["M9", 226.680, 69.000],
-    ["M9", 226.680, 75.000],
-    ["M9", 226.680, 81.000],
-    ["M9", 220.280, 69.000],
-    ["M9", 220.280, 75.000],
-    ["M9", 220.280, 81.000],
-    ["M9", 226.680, 169.000],
-    ["M9", 226.680, 175.000],
-    ["M9", 226.680, 181.000],
-    ["M9", 220.280, 169.000],
-    ["M9", 220.280, 175.000],
-    ["M9", 220.280, 181.000],
-    ["M9", 277.880, 19.000],
-    ["M9", 277.880, 25.000],
-    ["M9", 277.880, 31.000],
-    ["M9", 271.480, 19.000],
-    ["M9", 271.480, 25.000],
-    ["M9", 271.480, 31.000],
-    ["M9", 277.880, 119.000],
-    ["M9", 277.880, 125.000],
-    ["M9", 277.880, 131.000],
-    ["M9", 271.480, 119.000],
-    ["M9", 271.480, 125.000],
-    ["M9", 271.480, 131.000],
+    ["M9", 26.680, 69.000],
+    ["M9", 26.680, 75.000],
+    ["M9", 26.680, 81.000],
+    ["M9", 20.680, 69.000],
+    ["M9", 20.680, 75.000],
+    ["M9", 20.680, 81.000],
+    ["M9", 26.680, 169.000],
+    ["M9", 26.680, 175.000],
+    ["M9", 26.680, 181.000],
+    ["M9", 20.680, 169.000],
+    ["M9", 20.680, 175.000],
+    ["M9", 20.680, 181.000],
+    ["M9", 80.680, 19.000],
+    ["M9", 80.680, 25.000],
+    ["M9", 80.680, 31.000],
+    ["M9", 74.680, 19.000],
+    ["M9", 74.680, 25.000],
+    ["M9", 74.680, 31.000],
+    ["M9", 68.680, 19.000],
+    ["M9", 68.680, 25.000],
+    ["M9", 68.680, 31.000],
+    ["M9", 80.680, 119.000],
+    ["M9", 80.680, 125.000],
+    ["M9", 80.680, 131.000],
+    ["M9", 74.680, 119.000],
+    ["M9", 74.680, 125.000],
+    ["M9", 74.680, 131.000],
+    ["M9", 68.680, 119.000],
+    ["M9", 68.680, 125.000],
+    ["M9", 68.680, 131.000],
+    ["M9", 128.680, 69.000],
+    ["M9", 128.680, 75.000],
+    ["M9", 128.680, 81.000],
+    ["M9", 122.680, 69.000],
+    ["M9", 122.680, 75.000],
+    ["M9", 122.680, 81.000],
+    ["M9", 128.680, 169.000],
+    ["M9", 128.680, 175.000],
+    ["M9", 128.680, 181.000],
+    ["M9", 122.680, 169.000],
+    ["M9", 122.680, 175.000],
+    ["M9", 122.680, 181.000],
+    ["M9", 176.680, 19.000],
+    ["M9", 176.680, 25.000],
+    ["M9", 176.680, 31.000],
+    ["M9", 170.680, 19.000],
+    ["M9", 170.680, 25.000],
+    ["M9", 170.680, 31.000],
+    ["M9", 176.680, 119.000],
+    ["M9", 176.680, 125.000],
+    ["M9", 176.680, 131.000],
+    ["M9", 170.680, 119.000],
+    ["M9", 170.680, 125.000],
+    ["M9", 170.680, 131.000],
+    ["M9", 230.680, 69.000],
+    ["M9", 230.680, 75.000],
+    ["M9", 230.680, 81.000],
+    ["M9", 224.680, 69.000],
+    ["M9", 224.680, 75.000],
+    ["M9", 224.680, 81.000],
+    ["M9", 218.680, 69.000],
+    ["M9", 218.680, 75.000],
+    ["M9", 218.680, 81.000],
+    ["M9", 230.680, 169.000],
+    ["M9", 230.680, 175.000],
+    ["M9", 230.680, 181.000],
+    ["M9", 224.680, 169.000],
+    ["M9", 224.680, 175.000],
+    ["M9", 224.680, 181.000],
+    ["M9", 218.680, 169.000],
+    ["M9", 218.680, 175.000],
+    ["M9", 218.680, 181.000],
+    ["M9", 278.680, 19.000],
+    ["M9", 278.680, 25.000],
+    ["M9", 278.680, 31.000],
+    ["M9", 272.680, 19.000],
+    ["M9", 272.680, 25.000],
+    ["M9", 272.680, 31.000],
+    ["M9", 278.680, 119.000],
+    ["M9", 278.680, 125.000],
+    ["M9", 278.680, 131.000],
+    ["M9", 272.680, 119.000],
+    ["M9", 272.680, 125.000],
+    ["M9", 272.680, 131.000],
 ]
 
