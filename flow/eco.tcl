@@ -99,13 +99,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set_input_delay {*}[at_mean_arrival clk_ring] -min -60.0 [get_ports {scan_in[15]}]
 
 # Useful skew
-# The last setup misses are registers behind the SRAM read data, which sizing
-# no longer mends. Where a register's own outputs and its hold have slack to
-# spare, its clock pin gets a buffer of its own, so it captures one buffer
-# delay later.
+# The last setup misses are registers behind the SRAM read data and the
+# implied-stream ready inputs, which sizing no longer mends. Where a
+# register's own outputs and its hold have slack to spare, its clock pin gets
+# a buffer of its own, so it captures one buffer delay later. The sign-off's
+# parasitics read such paths up to 11 ps slower than this stage's own (the
+# held count behind imp_ready[3] on the release 1.0.1 grid), so every path
+# within 15 ps of missing is a candidate.
 set skew_master BUFx2_ASAP7_75t_L
 set skewed 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 3.0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 15.0] {
     set data_pin [get_property $path_end endpoint]
     set register [get_cells -of_objects $data_pin]
     set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
