@@ -282,10 +282,12 @@ gives the figures in rows 6, 10, 11 and 20.
      - Power and IR are taken over the force-open traffic only, 8,304.651 to
        11,568.791 ns, as the plan's section on the power virus derives it.
        On that load release 1.0 drew 184.8 mW and dropped 4.01%, over the
-       3% limit. A widened grid was tried and withdrawn, and the miss is open.
+       3% limit. A widened grid was tried and withdrawn. Release 1.0.1's
+       denser grid (M5 pairs every 2.7 um, M8 and M9 at 1.98 um) drops 2.11%
+       and 2.24% at the worst node and 1.74% and 1.79% at the worst window.
      - ``make window-check`` and ``window-check-case``, sign-off run 7
        (release 1.0 on the window), and the IR script's macro check on that
-       run
+       run; the IR script on sign-off run 8 (release 1.0.1)
    * - 22
      - The IR script held every macro's power to its estimate on both
        workloads. With gated SRAM clocks the sustained run never clocks the
@@ -306,9 +308,10 @@ gives the figures in rows 6, 10, 11 and 20.
      - Each SRAM gate takes the place of the leaf that feeds the macro's own
        clock buffer, and the hooks keep the gate in the path. The gate's
        enable is timed against its lead over the pin.
-     - ``make check-floorplan-cts`` (26 of 26 macro clock pins behind their
-       gate) and ``check-sram-clocks-case``, the equivalence check of the
-       routed netlist, and the enable slack of ``runs/sram-gates.rst``
+     - In release 1.1, which is kept apart from release 1.0.1: ``make
+       check-floorplan-cts`` (26 of 26 macro clock pins behind their gate)
+       and ``check-sram-clocks-case``, the equivalence check of the routed
+       netlist, and the enable slack of ``runs/sram-gates.rst``
    * - 24
      - The plan's access fractions were wrong. Resting and in-flight macros
        are read on a quarter of the edges, not three quarters, and each bank is
@@ -316,6 +319,7 @@ gives the figures in rows 6, 10, 11 and 20.
      - minor
      - Recounted: about 14 macros' worth of clock, about 54 mW of SRAM power,
        about 63 mW sustained. The 80 mW target stands.
-     - ``make gate-count`` (every group at the plan's share over the full-rate
+     - In release 1.1, which is kept apart from release 1.0.1: ``make
+       gate-count`` (every group at the plan's share over the full-rate
        window, and no edge while idle), and ``gate-count-case``. The sustained
        power by macro group has not been measured yet.

@@ -432,13 +432,25 @@ FF.
 The split above was made for the virus power averaged over the whole run. Over
 the virus's own window the block draws 184.8 mW, not 128.7 mW, and the
 registers, tree and logic 2.8 times as much as before, mostly in the row fields
-between the macros. The grid then drops 4.01% at the worst node and 2.94% at
-the worst window, over the limits. A solve with one layer group at a time made
-ideal puts most of the drop on the strap stack from M5 to M9, which spreads each
-bump's current sideways. Widening the M5 and M6 straps met the limits in a
-solve but cost the layout about 300 ps of setup, so that grid was withdrawn
-(``runs/signoff-7.rst``). The grid is still the one sized above, and the miss
-is open.
+between the macros, at about 4 W/mm2 at 1.25 times the virus power. Release
+1.0's grid then drops 4.01% at the worst node and 2.94% at the worst window,
+over the limits (``runs/signoff-7.rst``). Widening the M5 and M6 straps met the
+limits in a solve but cost the layout about 300 ps of setup, and was withdrawn.
+
+Release 1.0.1 changes the grid over the whole die, since the miss is not local:
+over 9,000 nodes of each rail were above the hot-spot threshold. The M5 strap
+pairs stand every 2.7 um in place of 5.4 um, so that each M1/M2 rail is tapped
+by a via stack twice as often and each M5 to M6 via carries half the current.
+They take about 14% of the M5 tracks (each 0.12 um strap blocks four of the
+48 nm tracks), under the 15% that the buses leave. M6 and M7 are unchanged.
+M8 and M9 carry no signals, so their straps grow to 1.98 um, just under the
+layers' 2.0 um limit, 1.02 um apart, which gives each rail a third of each
+layer in place of a quarter. The bumps, the M1/M2 rails and the workload are
+unchanged. A trial with the M6 pairs every 5.4 um in place of the denser M5
+gave more congestion and 21 ps less setup after the tree, and was dropped.
+The hot-spot straps of release 1.0 are left out, since M5 would then take
+over 15% of its tracks in their regions; the clock cells still stay out of
+those regions. The figures of the new grid are in ``runs/signoff-8.rst``.
 
 Hot spots
 ~~~~~~~~~

@@ -11,9 +11,11 @@ IR hot spots cleared. Runs 17 to 19 are the first layout of release 1.1,
 with the SRAM gates in the clock tree, on release 1.0's grid; their areas
 leave out taps and fill. Run 20 is the sign-off's power and IR checks on
 run 15's layout over the power virus's own window, and runs 21 and 22 the
-widened grid that was tried and withdrawn after it. Run 16 reads the hand-off views of run 15's layout at a
+widened grid that was tried and withdrawn after it. Run 23 is sign-off run 8,
+the record run of release 1.0.1 on its denser grid. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
-sign-off's parasitics in the layout tool.
+sign-off's parasitics in the layout tool. Run 23 is sign-off run 8, the record run of
+release 1.0.1 on its denser grid.
 
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)  record
@@ -40,9 +42,10 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 20   a10a019     power and IR   n/a       n/a        n/a       n/a       n/a    n/a         ``signoff-7.rst``
 21   4522b95     ECO            n/a       n/a        n/a       0         20     n/a         ``signoff-7.rst``
 22   f6825c2     route          -301.5    -200,085   n/a       0         0      n/a         ``signoff-7.rst``
+23   08373a5     sign-off       +5.3      0          +6.8      0         0      14,927      ``signoff-8.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check
-``record`` compares with each later run. It was last written by sign-off run 5
-(run 14).
+``record`` compares with each later run. It was last written by sign-off run 8
+(run 23), on the virus window.
