@@ -130,6 +130,24 @@ before (``doc/ir_window_virus_*.png``).
 .. image:: ../doc/ir_101_virus_VSS.png
    :width: 480
 
+DRC windows
+-----------
+
+The deck runs on 120 of the die's 600 windows a run. Besides run 8's own
+draw, three more ran on the same layout with other seeds, at two threads
+each::
+
+    signoff run signoff/betanzos.toml --only drc --seed 21 -j 2 --out build/signoff/drc_seed21
+    signoff run signoff/betanzos.toml --only drc --seed 22 -j 2 --out build/signoff/drc_seed22
+    signoff run signoff/betanzos.toml --only drc --seed 23 -j 2 --out build/signoff/drc_seed23
+
+All three passed. Every window's GDS differs from every other in a run, so
+the distinct window files of the four draws count the distinct windows: 480
+of the 600. No marker lay outside the 14 rules that stock blocks break too
+(158,201, 163,088, 163,337 and 163,554 markers in those rules, not judged).
+The other 120 windows were not checked. Release 1.0's 357 windows do not count
+here, as the grid changed every window.
+
 Release 1.1 on this grid
 ------------------------
 
