@@ -216,6 +216,12 @@ and about 27 ps less at FF, and that is what the chip should expect. Every
 group still meets at the top, the least being ``imp_data`` with 11.2 ps of
 setup at SS and 12.0 ps of hold at FF.
 
+On release 1.0.1's layout (views check on sign-off run 9's build,
+``runs/signoff-9.rst``) every group but one again came within 10 ps of the
+layout column. The implied-stream ready inputs did not: the views give them
+19.9 ps of setup at SS, the layout 5.4 ps. The cause has not been found, so for
+``imp_ready`` an integrator should take the block's 5.4 ps, not the model's.
+
 What the views leave out:
 
 * Every path into or out of an SRAM rests on a typical-only view with a 10%

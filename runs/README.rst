@@ -12,7 +12,8 @@ with the SRAM gates in the clock tree, on release 1.0's grid; their areas
 leave out taps and fill. Run 20 is the sign-off's power and IR checks on
 run 15's layout over the power virus's own window, and runs 21 and 22 the
 widened grid that was tried and withdrawn after it. Run 23 is sign-off run 8,
-the record run of release 1.0.1 on its denser grid. Run 16 reads the hand-off views of run 15's layout at a
+the record run of release 1.0.1 on its denser grid, and run 24 is sign-off run 9, its release
+run from a clean checkout. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool. Run 23 is sign-off run 8, the record run of
 release 1.0.1 on its denser grid.
@@ -43,6 +44,7 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 21   4522b95     ECO            n/a       n/a        n/a       0         20     n/a         ``signoff-7.rst``
 22   f6825c2     route          -301.5    -200,085   n/a       0         0      n/a         ``signoff-7.rst``
 23   08373a5     sign-off       +5.3      0          +6.8      0         0      14,927      ``signoff-8.rst``
+24   8f46edc     sign-off       +5.3      0          +6.8      0         0      14,927      ``signoff-9.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
