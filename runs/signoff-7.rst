@@ -52,15 +52,15 @@ IR drop
 
 The IR script (``scripts/ir_check.py``) at 1.25 times each run's power:
 
-=========  ======================  ======================  ==========================
-rail       virus, whole run        virus, window           sustained, window
-=========  ======================  ======================  ==========================
-VDD node   2.46%                   4.01% (196.4, 190.9)    2.69% (16.6, 180.1)
-VDD window 1.63%                   2.94% (175, 172)        2.14% (15, 172)
-VSS node   2.32%                   3.87% (210.7, 28.1)     2.48% (196.9, 119.9)
-VSS window 1.57%                   2.82% (15, 5)           1.83% (15, 5)
-result     pass                    FAIL                    pass
-=========  ======================  ======================  ==========================
+==========  ======================  ======================  ==========================
+rail        virus, whole run        virus, window           sustained, window
+==========  ======================  ======================  ==========================
+VDD node    2.46%                   4.01% (196.4, 190.9)    2.69% (16.6, 180.1)
+VDD window  1.63%                   2.94% (175, 172)        2.14% (15, 172)
+VSS node    2.32%                   3.87% (210.7, 28.1)     2.48% (196.9, 119.9)
+VSS window  1.57%                   2.82% (15, 5)           1.83% (15, 5)
+result      pass                    FAIL                    pass
+==========  ======================  ======================  ==========================
 
 On the virus's own load release 1.0 misses the specification's static limits
 of 3% a node and 2.2% a window on both rails. The sign-off's own IR check
@@ -149,7 +149,7 @@ figure (flow, SS)           release 1.0   widened grid
 placement, WNS              -540 ps       -955 ps
 placement, TNS              -458,099 ps   -2,224,650 ps
 tree, wire                  48,190 um     66,952 um
-tree, latency               348 to 379 ps 405 to 428 ps
+tree, latency               348-379 ps    405 to 428 ps
 global route, WNS           -45.0 ps      -415.8 ps
 base route, WNS             -16.3 ps      -301.5 ps
 global route congestion     1,151         6,157

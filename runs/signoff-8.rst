@@ -30,16 +30,16 @@ taken from each candidate's M9 straps) on run 7's virus-window power. These
 solves are not project checks and are not kept; their figures, at 1.25 times
 the virus power:
 
-=============================================  ================  ================
-candidate                                      VDD node/window   VSS node/window
-=============================================  ================  ================
-release 1.0's grid (equals run 7)              4.01% / 2.94%     3.87% / 2.82%
-M8/M9 1.98-2.0 um every 6.0 um                 3.47% / 2.44%     3.43% / 2.17%
-and M5 0.216 um straps                         2.90% / 2.26%     2.90% / 1.91%
-M5 pairs every 2.7 um, M8/M9 as in release 1.0 2.61% / 2.01%     2.57% / 2.14%
-M6 pairs every 5.4 um, M8/M9 every 6.0 um      2.59% / 1.74%     2.70% / 1.51%
-M5 every 2.7 um, M8/M9 every 6.0 um (chosen)   2.09% / 1.70%     2.18% / 1.75%
-=============================================  ================  ================
+================================================  ================  ================
+candidate                                         VDD node/window   VSS node/window
+================================================  ================  ================
+release 1.0's grid (equals run 7)                 4.01% / 2.94%     3.87% / 2.82%
+M8/M9 1.98-2.0 um every 6.0 um                    3.47% / 2.44%     3.43% / 2.17%
+and M5 0.216 um straps                            2.90% / 2.26%     2.90% / 1.91%
+M5 pairs every 2.7 um, M8/M9 as in release 1.0    2.61% / 2.01%     2.57% / 2.14%
+M6 pairs every 5.4 um, M8/M9 every 6.0 um         2.59% / 1.74%     2.70% / 1.51%
+M5 every 2.7 um, M8/M9 every 6.0 um (chosen)      2.09% / 1.70%     2.18% / 1.75%
+================================================  ================  ================
 
 Two of them went through the flow at the same time (the chosen grid at eight
 threads, the M6 one at four). After the tree the chosen grid read -75.1 ps
@@ -106,15 +106,15 @@ The layout of release 1.0.1 draws 3.0% more, mostly in its clock tree.
 
 IR drop, ``scripts/ir_check.py`` at 1.25 times the run's power:
 
-=========  ======================  ======================
-rail       run 7 (1.0)             run 8 (1.0.1)
-=========  ======================  ======================
-VDD node   4.01% (196.4, 190.9)    2.11% (16.4, 194.1)
-VDD window 2.94% (175, 172)        1.74% (271, 0)
-VSS node   3.87% (210.7, 28.1)     2.24% (291.4, 192.2)
-VSS window 2.82% (15, 5)           1.79% (271, 172)
-result     FAIL                    pass
-=========  ======================  ======================
+==========  ======================  ======================
+rail        run 7 (1.0)             run 8 (1.0.1)
+==========  ======================  ======================
+VDD node    4.01% (196.4, 190.9)    2.11% (16.4, 194.1)
+VDD window  2.94% (175, 172)        1.74% (271, 0)
+VSS node    3.87% (210.7, 28.1)     2.24% (291.4, 192.2)
+VSS window  2.82% (15, 5)           1.79% (271, 172)
+result      FAIL                    pass
+==========  ======================  ======================
 
 Every macro draws at least its estimate (least 3.77 mW for the 256x128, 3.80
 for the 64x256 and 3.79 for the 256x64). ``scripts/hot_spots.py`` finds no hot
