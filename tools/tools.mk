@@ -70,6 +70,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
 $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
 	test -f $@
 
+# DEF of the tree and global route stages, for the floorplan check
+$(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_1_grt.def: %.def: %.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
+
 .PHONY: cts grt route final
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -190,6 +194,20 @@ window-runs: $(RTL_FILES) $(BENCH_FILES) tests/window_monitor.sv
 	    $(POPPY) sim --timescale 1ns/1ps --top betanzos_tb $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) \
 	        tests/window_monitor.sv +test=$$test +period_ns=0.7407 > $(WINDOW_DIR)/$$test.log 2>&1 || exit 1; \
 	done
+
+# The sustained test with the SRAM clock counter bound in, on the RTL copied
+# to a folder: $(call gate_count_sim,FOLDER,LOG). GATE_SIMULATOR=verilator
+# builds the same run as the sign-off does, into FOLDER/verilator.
+GATE_SIMULATOR ?= poppy
+GATE_SIM_FILES = $(BENCH_FILES) $(addprefix $(1)/,$(RTL_FILES)) $(SIM_MODELS) tests/gate_count.sv
+GATE_SIM_ARGS := +test=sustained +period_ns=0.7407
+
+gate_count_poppy = $(POPPY) sim --timescale 1ns/1ps --top betanzos_tb $(GATE_SIM_FILES) $(GATE_SIM_ARGS) \
+    > $(2) 2>&1
+gate_count_verilator = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+    --top betanzos_tb -Mdir $(1)/verilator $(GATE_SIM_FILES) > $(1)/verilator.log 2>&1 \
+    && $(1)/verilator/Vbetanzos_tb $(GATE_SIM_ARGS) > $(2) 2>&1
+gate_count_sim = $(call gate_count_$(GATE_SIMULATOR),$(1),$(2))
 
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses inputs in its own folder and paths through links, so it
