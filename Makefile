@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/betanzos.toml
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help ci bench mutants early check-floorplan check-floorplan-case outline power-sources ir-check-case ir-sustained window-check window-check-case flow-gate flow-gate-case signoff views views-check views-check-case clean
+.PHONY: help ci bench mutants early check-floorplan check-floorplan-case check-floorplan-cts check-sram-clocks-case outline power-sources ir-check-case ir-sustained window-check window-check-case flow-gate flow-gate-case signoff views views-check views-check-case gate-count gate-count-case clean
 
 help:
 	@echo "make ci          the landing checks (README, Verification)"
@@ -19,6 +19,7 @@ help:
 	@echo "make early       early sign-off of constraints and taps on the placed design"
 	@echo "make model       Murphi models of the overlay protocol (outside CI)"
 	@echo "make xcheck      four-state check of the outputs after reset"
+	@echo "make gate-count  SRAM clock edges in the sustained run against the access schedule"
 	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
 	@echo "make views       hand-off views;  make views-check  the views read at a top of two copies"
 
@@ -39,10 +40,20 @@ early: $(PLACED_DEF)
 $(PLACED_DEF):
 	$(MAKE) place
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+# Floorplan and scan targets on the placed design, or on the DEF of a later
+# stage given as FLOORPLAN_DEF
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) \
 	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef)
+
+# The same after the tree, where every SRAM clock runs from its gate through
+# the macro's own buffer
+CTS_DEF := $(FLOW_RESULTS)/4_cts.def
+
+check-floorplan-cts: $(CTS_DEF)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(CTS_DEF)
 
 # The same check on a copy with every LVT cell made SLVT must fail
 check-floorplan-case: $(PLACED_DEF)
@@ -50,6 +61,15 @@ check-floorplan-case: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py build/all_slvt.def --netlist $(SYNTH_NETLIST) \
 	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef) | tee build/all_slvt.log; \
 	    test $${PIPESTATUS[0]} -eq 1 && grep -q '^FAIL  SLVT share' build/all_slvt.log
+
+# The tree's DEF with one macro clock pin moved onto an ungated leaf net, as
+# the release 1.0 hooks hung it, must fail
+check-sram-clocks-case: $(CTS_DEF)
+	sed -e 's/ ( u_overlay\.u_market_bid\.u_macro clk )//' \
+	    -e 's/( clkbuf_leaf_0_clk_core Y )/& ( u_overlay.u_market_bid.u_macro clk )/' $(CTS_DEF) > build/ungated_sram.def
+	python3 scripts/check_floorplan.py build/ungated_sram.def --netlist $(SYNTH_NETLIST) \
+	    $(foreach lef,$(CHECK_LEFS),--lef $(LEF_DIR)/$(lef).lef) | tee build/ungated_sram.log; \
+	    test $${PIPESTATUS[0]} -eq 1 && grep -q '^FAIL  SRAM clocks   25 of 26' build/ungated_sram.log
 
 # Outline from the synthesized cell area, and the bump feed points
 outline: $(SYNTH_NETLIST)
@@ -85,6 +105,32 @@ window-check: window-runs
 window-check-case: window-runs
 	python3 scripts/window_check.py virus tests/cases/window_outside.toml $(SIGNOFF_OUT)/activity/run.log \
 	    $(WINDOW_DIR)/virus.log; test $$? -eq 1
+
+# SRAM clock edges in the sustained run against the access schedule, on a copy
+# of the RTL. GATE_RTL_REV takes the RTL from a git revision in place of the
+# work tree, and GATE_PATCH is applied to the copy.
+GATE_DIR ?= build/gate_count
+GATE_RTL_REV ?=
+GATE_PATCH ?=
+
+gate-count: tests/gate_count.sv scripts/gate_count.py $(GATE_PATCH)
+	rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)/rtl
+ifeq ($(GATE_RTL_REV),)
+	cp --parents $(RTL_FILES) $(GATE_DIR)
+else
+	for file in $(RTL_FILES); do git show $(GATE_RTL_REV):$$file > $(GATE_DIR)/$$file || exit 1; done
+endif
+	$(if $(GATE_PATCH),patch -s -d $(GATE_DIR) -p1 < $(GATE_PATCH))
+	$(call gate_count_sim,$(GATE_DIR),$(GATE_DIR)/sustained.log); \
+	    python3 scripts/gate_count.py $(GATE_DIR)/sustained.log --status $$? | tee $(GATE_DIR)/report.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# The gated RTL with the journal's access tied high must fail on the journal
+# alone, in the window and while idle
+gate-count-case:
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-count \
+	    GATE_PATCH=tests/cases/gate_count_journal_access.patch GATE_DIR=build/gate_count_case
+	grep -qx 'GATE COUNT FAIL: full-rate journal, idle journal' build/gate_count_case/report.txt
 
 # Router DRC of both routings and the ECO's final slack, against the pending list
 flow-gate: eco
@@ -128,7 +174,7 @@ views-check-case:
 	grep -q '^FAIL  SS: LEF pins (1192) and netlist ports (1193) differ: 1 missing (md_data\[0\])' \
 	    build/views_check_case/report.txt
 
-ci: bench place early check-floorplan final eco flow-gate equivalence-final xcheck
+ci: bench place early check-floorplan final check-floorplan-cts eco flow-gate equivalence-final xcheck
 
 # Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
 # command, then the project's own checks on the same layout
@@ -143,7 +189,7 @@ signoff: eco
 	    echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
 	$(MAKE) xcheck
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
 	$(MAKE) ir-sustained
 	$(MAKE) window-check

@@ -7,7 +7,8 @@ the hot-spot window limit of the static IR drop (with the macro power that the
 IR run rests on), the control outputs after reset in a four-state simulation,
 the scan chains after stitching, and the floorplan targets of the placed
 design. A fifth script holds the hand-off views to the layout's own port
-timing. Each script fails on a miss and also when
+timing, and one more check holds the SRAM clock gating of release 1.1 to the
+pipeline's access schedule. Each script fails on a miss and also when
 it cannot read its input, and each has a bad input in ``tests/cases`` on which
 it must fail.
 
@@ -23,6 +24,11 @@ floorplan           ``make check-floorplan``                   the placed DEF wi
                                                                ``make check-floorplan-case``
 hand-off views      ``make views-check``                       the views with one setup arc 50 ps short and
                                                                one LEF pin removed, ``make views-check-case``
+SRAM clocks         ``make check-floorplan-cts``               the tree's DEF with one macro clock pin on an
+                                                               ungated leaf net,
+                                                               ``make check-sram-clocks-case``
+SRAM clock gating   ``make gate-count``                        ``tests/cases/gate_count_journal_access.patch``,
+                                                               ``make gate-count-case``
 ==================  =========================================  =============================================
 
 IR drop
@@ -181,7 +187,10 @@ Floorplan
 ``scripts/check_floorplan.py`` reads the placed DEF, the synthesized netlist
 and the LEFs, and checks the targets below. Utilization counts the synthesized
 cells with every flop taken as a scan flop, over the rows that the macros and
-their keep-outs leave.
+their keep-outs leave. ``make check-floorplan FLOORPLAN_DEF=FILE`` runs it on
+the DEF of a later stage, ``make check-floorplan-cts`` on the tree's, and
+``make signoff`` on the ECO's final DEF. The SRAM clock count means most
+there, because the tree step rebuilds every macro's clock path.
 
 ============  ==============================================================
 item          target
@@ -195,6 +204,8 @@ pin sides     inputs west, implied streams east, ring north, clocks, resets
 macros        10 columns of R0/MY pairs, 6 banks in two columns
 scan chains   15 ``clk_core`` chains within 10%, the ``clk_ring`` chain
               stated, none ending on a synchronizer's first stage
+SRAM clocks   each of the 26 macro clock pins driven, through buffers only,
+              by its own wrapper's gate (``u_gate.u_icg`` beside ``u_macro``)
 SLVT share    32% of cells at most
 layers        signals on M1 to M7, M8 and M9 for VDD and VSS only
 ============  ==============================================================
@@ -225,6 +236,115 @@ hold slack at FF and fails when:
 
 The reset and scan ports carry bounds and are not compared.
 
+SRAM clock gating
+-----------------
+
+In release 1.1 each SRAM wrapper gates its macro's clock by an ``access``
+input, so a macro should see a rising edge only where the pipeline reads or
+writes it. ``make gate-count`` runs the testbench's sustained test
+(``+test=sustained +period_ns=0.7407``) in the simulator with
+``tests/gate_count.sv`` bound into the three macro models, which puts an edge
+counter on the clock pin of each of the 26 macros. The counter follows the
+bench's ``clk_core`` and case name by hierarchical reference and prints its
+count over two intervals. ``scripts/gate_count.py`` sorts the macros into
+groups by model and wrapper name and judges the counts.
+
+The first interval is the full-rate window of the case "full rate on distinct
+legs", which queues 720 market updates on 16 legs, each leg with a spread in
+every lane. The bench waits 300 core edges after the case starts and counts
+records over the next 800, and the counter takes the same 800 edges. The
+script checks that all 26 counters report one interval, that it starts 300
+cycles after the time of the bench's CASE line, and that it has the 800 cycles
+of the bench's own count. The window runs from 8648.751 to 9240.751 ns. Note
+that the bench's half period is rounded to the simulator's 1 ps step, so the
+core clock runs at 0.740 ns in these runs.
+
+From the plan's pipeline table, one market update every two cycles gives each
+macro the share of edges below. Every macro must lie within 0.02 of its
+group's share.
+
+===========================  ======  =====  ===============================================
+group                        macros  share  accesses by one update
+===========================  ======  =====  ===============================================
+market book                  2       1/4    its side written at edge 2
+resting and in-flight books  4       1/4    its side read at edge 2
+fan-out table                1       1/2    read at edge 2
+journal                      1       0      none, since only own events use it
+shadow copies                12      1/2    its side written and the other side read at
+                                            edge 6
+banks                        6       1      read at edge 8 and written at edge 11
+===========================  ======  =====  ===============================================
+
+The bound comes from the traffic. Updates stay on one side for 16 events in a
+row, so a macro of one side sees up to 8 accesses more or fewer than 200 in the
+window's 400 events, and each end of the window can cut one more. That is at
+most 10 edges of 800, or 0.0125. A macro gated on the wrong side, on both
+phases or not at all moves by a quarter or more.
+
+The second interval is idle. It holds the 30 core edges from 21 edges before
+the case "latency on both phases" starts to 9 edges after it, which is the edge
+before the first isolated update is taken (8103.371 to 8125.571 ns). Before
+that case the bench waits for 40 edges without a record, the ring has been
+quiet since the fan-out table was loaded, and the sustained test never writes
+the control register, so force-open stays clear. The counter also watches the
+bench's side of the ports and reports how many edges before the interval a
+valid or ``imp_valid`` was last high, a ready low, a reset asserted or
+``scan_en`` high. The script requires at least 16 (12 edges of pipeline and up
+to 4 in the input buffer), and the runs gave 19. No macro may see an edge in
+this interval.
+
+The script prints both intervals and a table for each, with each group's
+edges, the cycles of the interval, the mean share with its range over the
+group's macros and the expected share, then every macro outside its bound and a
+last line ``GATE COUNT PASS`` or ``GATE COUNT FAIL:`` with the failing groups.
+``make gate-count`` exits non-zero on a failure, and the script also fails when
+the simulator fails, the run does not end in ``BENCH PASS``, a counter line
+cannot be read, a macro or CASE line is missing, or the counters disagree on an
+interval.
+
+==================  ====================  ===========================================================
+make variable       default               use
+==================  ====================  ===========================================================
+``GATE_DIR``        ``build/gate_count``  copy of the RTL, ``sustained.log`` and ``report.txt``
+``GATE_RTL_REV``    (work tree)           git revision whose RTL is copied in place of the work tree's
+``GATE_PATCH``      (none)                patch applied to the copy
+``GATE_SIMULATOR``  the simulator         ``verilator`` builds the same run as the sign-off builds the
+                                          bench, which took about 19 minutes on 3 threads
+==================  ====================  ===========================================================
+
+Both RTL versions, and the bad input below, were run in both simulators with
+the same counts:
+
+===========================  ========  ===============  ============================
+group                        expected  release 1.0 RTL  gated RTL (commit 019461b)
+===========================  ========  ===============  ============================
+market book                  0.25      1.0              0.2500 (0.2462 to 0.2537)
+resting and in-flight books  0.25      1.0              0.2500 (0.2462 to 0.2537)
+fan-out table                0.5       1.0              0.5000
+journal                      0         1.0              0
+shadow copies                0.5       1.0              0.5000 (every macro)
+banks                        1         1.0              1.0000 (every macro)
+edges while idle             0         30 a macro       0
+verdict                                FAIL             PASS
+===========================  ========  ===============  ============================
+
+The bad input ties the journal wrapper's ``access`` high in the gated RTL. The
+bench still passes, because a journal clocked without a write changes no port,
+while the check fails on the journal alone, with 800 edges in the window and
+30 while idle. ``make gate-count-case`` passes only on that failure. The patch
+fits the gated RTL only, so until that RTL is in the work tree the case needs
+``GATE_RTL_REV`` set to a commit that holds it.
+
+The check counts edges and does not see on which edges a macro is clocked. A
+gate that opens one edge early or late keeps its count, and only the bench's
+records can show the access that it misses. It covers one full-rate workload of
+market updates and one idle interval of 30 edges, at six lanes and in RTL
+simulation. Own orders and acknowledges (the journal, and the book writes at
+edge 5), ring commands, back-pressure, the reset, the sweep, force-open and
+``scan_en`` are not counted, and neither are the synthesized or routed
+netlists, so whether the layout keeps each gate in its macro's clock path is
+left to the equivalence check and sign-off. No power is measured here.
+
 What has been run
 -----------------
 
@@ -238,3 +358,6 @@ tree's DEF of release 1.1 the SRAM clock count found 26 of 26 pins behind their
 own gates, one buffer each, and on ``make check-sram-clocks-case`` it found 25
 and named ``u_overlay.u_market_bid.u_macro`` as reaching the ``clk_core``
 port (exit 1).
+
+whose die was enlarged to 296.460 x 197.640 um (outline FAIL, exit 1). The
+SRAM clock gating check was run as its section states.

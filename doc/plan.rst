@@ -131,9 +131,10 @@ The tag protocol and this pipeline are to be model-checked with ``make model``.
 Memories
 --------
 
-The 26 macros sit behind wrapper modules with chip enable tied high. Read data
-is valid after the edge that took the address and is registered at the next
-edge. The kit has no model of ``fakeram7_64x256``, so the testbench uses ours.
+The 26 macros sit behind wrapper modules, each with a clock gate of its own
+(section Clock gating) and chip enable tied high. Read data is valid after the
+edge that took the address and is registered at the next edge. The kit has no
+model of ``fakeram7_64x256``, so the testbench uses ours.
 
 ==============  ===============  =====  ===========================================================  ====  =====
 group           macro            count  word                                                         read  write
@@ -227,15 +228,98 @@ synchronously and no event opens a gate during them. Force-open is bit 0 of the
 control register. It lets the power virus open all gates without ``scan_en``,
 which would also put the scan flops into shift.
 
-SRAM clocks are never gated. The kit views charge 1.345 pJ on each clock edge,
-rising and falling, which is 3.63 mW at 1.35 GHz. With the view's 0.13 mW
-leakage a macro draws about 3.76 mW whenever its clock runs. That is at or above
-the specification's estimate for each macro (3.5 mW for a 256x128 or 64x256,
-2.0 mW for the 256x64), so the IR runs need no macro power added by hand. A
-gated macro clock would run at most every second cycle and give about 1.95 mW,
-below the estimate. The IR script checks on the sign-off run that each macro's
-power is at least its estimate. Macro clock pins are balanced with the register
-tree.
+Each SRAM wrapper has a ``clock_gate`` of its own, and the macro is clocked
+from its output. The wrapper's ``access`` input is the gate's enable, and it is
+high for the edge at which the macro is read or written. It is formed from the
+stage registers that drive the macro's address and write enable, which are
+loaded one edge before the access. Reset, the sweep, force-open and
+``scan_en`` open these gates as they open the others, so the sweep writes
+every macro, and the power virus, with force-open set, clocks every macro on
+every edge. The chip enable stays tied high, because the kit's models return
+unknown data on a low enable.
+
+=====================  ===================  ==============================================  ==========
+macro group            wrapper              access formed from (register, edge it loads)    macro edge
+=====================  ===================  ==============================================  ==========
+market book            ``u_market_bid``,    issue register (``issue_valid``,                2
+                       ``u_market_ask``     ``issue_side``), edge 1
+resting and in-flight  ``u_resting_bid``,   issue register, edge 1, for the read, and       2 read,
+                       ``u_resting_ask``,   ``stage4_book_write`` with ``stage4_side``,     5 write
+                       ``u_inflight_bid``,  edge 4, for the write
+                       ``u_inflight_ask``
+fan-out table          ``u_fanout``         ``issue_valid``, edge 1, and                    2 read,
+                                            ``stage4_fanout_write``, edge 4                 5 write
+journal                ``u_journal``        the tag unit's phase, acceptance list and       lookup,
+                                            queue count (``journal_read``), and             5 write
+                                            ``stage4_book_write``, edge 4
+shadow copies          ``u_bid_copy``,      broadcast register (``broadcast_valid``),       6
+                       ``u_ask_copy``       edge 5
+banks                  ``u_bank``           ``read_valid``, edge 7, and ``compare_valid``,  8 read,
+                                            edge 10                                         11 write
+=====================  ===================  ==============================================  ==========
+
+Each gate is ``u_gate`` inside its wrapper, for example
+``u_overlay.u_market_bid.u_gate`` or ``g_lane[0].u_lane.u_bank.u_gate``. An
+event reads only the market, resting and in-flight macros of its own side.
+Every broadcast writes one shadow copy and reads the other, so both copies of
+a lane open on the broadcast valid, whether or not the lane's entry is valid.
+A bank opens for every compare at edge 11, not only for a changed result,
+because the change is known too late for the gate. The journal opens on every
+read-phase edge at which the tag unit has a head and room in its queue. The
+tag check is left out because its compare is too deep for the gate's enable,
+so a head that the check stalls reads the journal and leaves the word unused.
+That happens only while an own order or acknowledge waits behind one of its
+tag.
+
+A macro whose clock is stopped holds its last read data. Every stage takes read
+data only at the edge after its own read, as the pipeline table shows, and
+forwarded words come from registers, so a held output is never taken as a new
+read. Back pressure stops the arbiter before issue, and an event held in a
+skid buffer, the tag unit's full queue or a lane FIFO touches no macro.
+
+The gate leads the macro's clock pin by the macro's own clock buffer and its
+wire, so its enable must arrive that much before the edge. For this reason the
+enables are kept shallow. The macro pins stay balanced with the register tree.
+
+SRAM clocks in the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder would put the macros, behind their gates, on a tree of their
+own, clocked well before the registers. The SRAM gates are therefore taken off
+``clk_core`` before the tree is built (``flow/cts_pre.tcl``) and joined to the
+register tree after it (``flow/cts_post.tcl``). A gate cannot stand beside its
+macro's clock pin, because the north row's pins lie at the core's top edge, up
+to 84 um from the nearest row, and the channels between column pairs are
+blocked for cells. Each gate takes the place of the ungated leaf buffer nearest
+its macro's pin instead. Its clock input joins that leaf's input net, it is
+placed on the leaf, and it drives a BUFx12f of the macro's own, which drives
+the long wire to the pin. For the market book's bid macro the path is::
+
+    clk_core tree -> u_overlay.u_market_bid.u_gate.u_icg
+                  -> clkbuf_sram_23_clk_core -> u_overlay.u_market_bid.u_macro/clk
+
+The gate and the buffer make the macro late, by 30 to 90 ps when the gate
+hangs beside the leaf. The hook then feeds the gate from one buffer level
+further up the tree at a time, at most three levels, and keeps the level whose
+arrival at the macro pin at SS lies nearest 10 ps after the registers' mean
+arrival. A level is worth 40 to 80 ps, so the macros are balanced no more
+finely than that. The gate's enable is checked at the gate's own clock pin,
+which leads the macro pin by the gate, the buffer and the wire, and comes
+earlier still when the gate was moved up the tree. The floorplan check counts
+the macro clock pins that reach their own gate through buffers alone, and
+expects all 26.
+
+The flow run of the release 1.1 RTL (``runs/sram-gates.rst``) gave these
+figures, at SS for setup and arrival and at FF for hold:
+
+=============================================  ==============  ==============  ==============
+figure                                         after the tree  global route    after the ECO
+=============================================  ==============  ==============  ==============
+macro pins against the registers' mean         -22 to +26 ps   -45 to +24 ps   -47 to +23 ps
+lead of the gate's clock over the macro pin    66 to 133 ps    65 to 99 ps     64 to 91 ps
+worst SRAM gate enable, setup                  +37.0 ps        +3.8 ps         +47.3 ps
+worst SRAM gate enable, hold                   +98.0 ps        +92.7 ps        +99.9 ps
+=============================================  ==============  ==============  ==============
 
 Scan
 ----
@@ -489,10 +573,14 @@ pairs (``flow/hot_spot_grid.tcl``, after the grid is built). The new straps
 run to the nearest M6 strap of their rail beyond the region, and take the
 grid's own via stacks to every M2 rail and M6 strap that they cross, and a via
 to every M4 supply pin of a macro under them. After the clock tree is built,
-every clock-net driver inside a node hot spot moves to the nearest point just
-outside it, with two sites of padding so that the legalizer does not pack the
-moved cells together again (``flow/hot_spot_clock.tcl``). The grid elsewhere,
-the bumps and the workload are unchanged.
+every legalization of the tree step is followed by a check
+(``flow/hot_spot_clock.tcl``). Each clock-net driver inside a node hot spot
+moves to the nearest row or site outside it, with two sites of padding so that
+the legalizer does not pack the moved cells together again, and is legalized
+once more with the region blocked and every other cell held in place. A clock
+cell still inside stops the stage. A plain legalization had put six of release
+1.0's moved cells back into the region's lower edge. The grid elsewhere, the
+bumps and the workload are unchanged.
 
 Sizes and margins
 -----------------

@@ -78,19 +78,24 @@ while {[llength $pending]} {
 }
 puts "Ungated leaf buffers of clk_core: [llength $leaves]"
 
-# SRAM clock pins
-# Each macro gets a buffer of its own beside the nearest ungated leaf buffer,
-# fed from the same net. A macro hung on a leaf net directly would load it with
-# its 25 fF pin and a long wire, and clock about 300 ps late.
+# SRAM clocks
+# Each macro's clock gate takes the place of the ungated leaf buffer nearest
+# the macro's clock pin: it is fed from that buffer's input net and placed on
+# it. The gate drives a buffer of the macro's own, beside it, and that buffer
+# drives the pin. A macro pin on the gate output directly would load the gate
+# with its 25 fF pin and a long wire, and clock about 300 ps late.
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffers {}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set pin [$inst findITerm clk]
-    if {[$pin getNet] ne "NULL"} {
-        continue
+    set gated_net [$pin getNet]
+    set gate [net_driver $gated_net]
+    if {$gate eq "" || [[$gate findITerm CLK] getNet] ne "NULL"} {
+        error "[$inst getName] has no clock gate that the tree left out"
     }
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -103,21 +108,27 @@ foreach inst [$block getInsts] {
             set best_distance $distance
         }
     }
-    set index [llength $sram_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "clkbuf_sram_${index}_clk_core"]
+    [$gate findITerm CLK] connect [input_net $best]
+    $gate setLocation {*}[$best getLocation]
+    $gate setPlacementStatus PLACED
+    $gated_net setSigType CLOCK
+
+    set index [llength $sram_clocks]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_${index}_clk_core"]
     set net [odb::dbNet_create $block "clknet_sram_${index}_clk_core"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [input_net $best]
+    $pin disconnect
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation {*}[$best getLocation]
     $buffer setPlacementStatus PLACED
-    lappend sram_buffers [list $buffer $inst]
-    puts [format "SRAM clock %s from %s, %.1f um away" [$inst getName] [$buffer getName] \
-        [expr {$best_distance / double($dbu)}]]
+    lappend sram_clocks [list $gate $buffer $inst]
+    puts [format "SRAM clock %s from %s and %s, %.1f um away" [$inst getName] [$gate getName] \
+        [$buffer getName] [expr {$best_distance / double($dbu)}]]
 }
-if {[llength $sram_buffers] != 26} {
-    error "[llength $sram_buffers] SRAM clock pins joined the register tree, 26 expected"
+if {[llength $sram_clocks] != 26} {
+    error "[llength $sram_clocks] SRAM clock gates joined the register tree, 26 expected"
 }
 source [file join [file dirname [info script]] hot_spot_clock.tcl]
 global_connect
@@ -125,9 +136,11 @@ legalize_outside_hot_spots
 
 # SRAM clock arrival
 # The north macros have their clock pins at the die's top edge, over 80 um
-# from the nearest rows, and that wire makes them late. Such a buffer is fed
-# from one level further up the tree, up to three times, until the macro is
-# clocked within 20 ps after the registers' mean.
+# from the nearest rows, and that wire makes them late, as do the gate and
+# the buffer. Such a gate is fed from one level further up the tree, up to
+# three times, until the macro is clocked within 20 ps after the registers'
+# mean. A level can take 50 to 80 ps off, so the gate stays on the level
+# whose arrival comes nearest the middle of that window.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
@@ -136,22 +149,40 @@ puts [format "Mean clock arrival of clk_core registers at the slow corner: %.1f 
 foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
     dict set clock_pins [get_full_name $cell] [get_pins -of_objects $cell -filter "name == clk"]
 }
-foreach entry $sram_buffers {
-    lassign $entry buffer inst
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    dict set gate_cells [get_full_name $cell] $cell
+}
+foreach entry $sram_clocks {
+    lassign $entry gate buffer inst
     set pin [dict get $clock_pins [string map {\\ {}} [$inst getName]]]
+    set gate_clock [$gate findITerm CLK]
+    set arrivals {}
+    set best {}
     for {set step 0} {$step < 4} {incr step} {
         set arrival [clock_arrival $pin]
-        set feed_driver [net_driver [input_net $buffer]]
+        lappend arrivals [format %.1f $arrival]
+        set miss [expr {abs($arrival - $mean - 10.0)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $step [$gate_clock getNet]]
+        }
+        set feed_driver [net_driver [$gate_clock getNet]]
         if {$arrival - $mean <= 20.0 || $step == 3 || $feed_driver eq ""
                 || [clock_cell_kind [[$feed_driver getMaster] getName]] ne "buffer"} {
             break
         }
         set feed [input_net $feed_driver]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        $gate_clock disconnect
+        $gate_clock connect $feed
         estimate_parasitics -placement
     }
-    puts [format "SRAM clock %s at %.1f ps, fed %d level(s) above its leaf" [$inst getName] $arrival $step]
+    lassign $best miss step feed
+    if {[$gate_clock getNet] ne $feed} {
+        $gate_clock disconnect
+        $gate_clock connect $feed
+        estimate_parasitics -placement
+    }
+    puts [format "SRAM clock %s at %s ps by level, gate fed %d level(s) above its leaf" \
+        [$inst getName] [join $arrivals ", "] $step]
 }
 
 report_clock_skew -digits 1
@@ -171,6 +202,33 @@ check_placement -verbose
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] vt_limit.tcl]
+
+# SRAM gates: lead over the macro pin and enable slack
+# The enable is checked at the gate's own clock pin, which leads the macro
+# pin by the macro's buffer and its wire. Repair may have resized the gate or
+# the buffer, so the path is found again from the pin.
+set enables {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set buffer [net_driver [[$inst findITerm clk] getNet]]
+    set gate [expr {$buffer eq "" ? "" : [net_driver [input_net $buffer]]}]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is not clocked through its gate and one buffer after repair"
+    }
+    set cell [dict get $gate_cells [string map {\\ {}} [$gate getName]]]
+    set enable [get_pins -of_objects $cell -filter "name == ENA"]
+    lappend enables $enable
+    set gate_arrival [clock_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+    set pin_arrival [clock_arrival [dict get $clock_pins [string map {\\ {}} [$inst getName]]]]
+    puts [format "SRAM gate %s: clock at %.1f ps, macro pin at %.1f ps, lead %.1f ps, enable slack %.1f ps setup, %.1f ps hold" \
+        [get_full_name $cell] $gate_arrival $pin_arrival [expr {$pin_arrival - $gate_arrival}] \
+        [get_property $enable slack_max] [get_property $enable slack_min]]
+}
+report_checks -path_delay max -scenes slow -to $enables -format end -group_path_count 26 -endpoint_path_count 1
+report_checks -path_delay max -scenes slow -to $enables -fields {slew capacitance}
+report_checks -path_delay min -scenes fast -to $enables
 
 report_worst_slack -max
 report_tns

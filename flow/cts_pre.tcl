@@ -1,20 +1,32 @@
-# SRAM clock pins off the clock net before the tree
-# The tree builder would put the 26 macros on a tree of their own, clocked
-# well before the registers. Their pins are taken off here and joined to the
-# register tree in flow/cts_post.tcl.
+# SRAM clock gates off the clock net before the tree
+# The tree builder would put the 26 macros, behind their own clock gates, on a
+# tree of their own, clocked well before the registers. Each macro's gate is
+# taken off clk_core here, with the macro left on the gate's output, and
+# flow/cts_post.tcl joins the gate to the register tree.
 
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
+set gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
+    set net [[$inst findITerm clk] getNet]
     if {$net eq "NULL"} {
         error "[$inst getName] has no clock"
     }
-    lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
-    $pin disconnect
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is clocked by [$net getName], which no clock gate drives"
+    }
+    [$gate findITerm CLK] disconnect
+    incr gates
 }
-puts "SRAM clock pins taken off the clock net: [llength $::sram_clock_pins]"
+puts "SRAM clock gates taken off the clock net: $gates"
+if {$gates != 26} {
+    error "$gates SRAM clock gates found, 26 expected"
+}

@@ -120,6 +120,7 @@ module betanzos #(
 
     // Tag unit
     wire        phase;
+    wire        journal_read;
     wire [7:0]  journal_tag;
     wire [63:0] journal_word;
     wire [3:0]  tag_pending_valid;
@@ -149,6 +150,7 @@ module betanzos #(
         .oe_take           (oe_take),
         .ack_data          (ack_head),
         .ack_take          (ack_take),
+        .journal_read      (journal_read),
         .journal_tag       (journal_tag),
         .journal_word      (journal_word),
         .tag_pending_valid (tag_pending_valid),
@@ -252,6 +254,7 @@ module betanzos #(
         .issue_event       (issue_event),
         .issue_fwd_book    (issue_fwd_book),
         .issue_fwd_fanout  (issue_fwd_fanout),
+        .journal_read      (journal_read),
         .journal_tag       (journal_tag),
         .journal_word      (journal_word),
         .tag_pending_valid (tag_pending_valid),

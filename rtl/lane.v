@@ -65,6 +65,9 @@ module lane #(
     // Shadow copies, edge 6
     // The event writes its own side at its leg and reads the opposite side at
     // the other leg in the same cycle, so the two never meet in one macro.
+    // Both gates follow the broadcast valid, since every broadcast writes one
+    // copy and reads the other. The read is made whether or not the lane's
+    // entry is valid, and without an entry its data goes unused.
     wire [7:0]   other_leg;
     wire         write_bid;
     wire         write_ask;
@@ -82,19 +85,29 @@ module lane #(
     assign shadow_write_data = {128{~sweep_busy}} & broadcast_shadow;
 
     sram_256x128 u_bid_copy (
-        .clk   (clk),
-        .addr  (bid_address),
-        .we    (write_bid),
-        .wdata (shadow_write_data),
-        .rdata (bid_read_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (broadcast_valid),
+        .addr       (bid_address),
+        .we         (write_bid),
+        .wdata      (shadow_write_data),
+        .rdata      (bid_read_data)
     );
 
     sram_256x128 u_ask_copy (
-        .clk   (clk),
-        .addr  (ask_address),
-        .we    (write_ask),
-        .wdata (shadow_write_data),
-        .rdata (ask_read_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (broadcast_valid),
+        .addr       (ask_address),
+        .we         (write_ask),
+        .wdata      (shadow_write_data),
+        .rdata      (ask_read_data)
     );
 
     // Access registers, edge 6
@@ -217,26 +230,35 @@ module lane #(
 
     // Bank of last sent ladders
     // Events come at most every second cycle and always on one phase, so reads
-    // (edge 8) and write-backs (edge 11) never meet in one cycle.
+    // (edge 8) and write-backs (edge 11) never meet in one cycle. The gate
+    // opens for every compare, not only for a change, because the change is
+    // found too late for the gate's enable.
     reg          compare_valid;
     reg  [5:0]   compare_spread;
     wire         record_new;
     wire [255:0] updated_word;
     wire         write_bank;
+    wire         bank_access;
     wire [5:0]   bank_address;
     wire [255:0] bank_write_data;
     wire [255:0] bank_read_data;
 
     assign write_bank = sweep_busy | record_new;
+    assign bank_access = read_valid | compare_valid;
     assign bank_address = sweep_busy ? sweep_addr[5:0] : (compare_valid ? compare_spread : read_spread);
     assign bank_write_data = {256{~sweep_busy}} & updated_word;
 
     sram_64x256 u_bank (
-        .clk   (clk),
-        .addr  (bank_address),
-        .we    (write_bank),
-        .wdata (bank_write_data),
-        .rdata (bank_read_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (bank_access),
+        .addr       (bank_address),
+        .we         (write_bank),
+        .wdata      (bank_write_data),
+        .rdata      (bank_read_data)
     );
 
     // Bank word and merge stage 1, edge 9

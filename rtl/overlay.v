@@ -26,6 +26,7 @@ module overlay #(
     input  wire                issue_fwd_fanout,
 
     // Journal lookup
+    input  wire                journal_read,
     input  wire [7:0]          journal_tag,
     output wire [63:0]         journal_word,
 
@@ -131,6 +132,26 @@ module overlay #(
     reg [63:0]      stage4_journal;
     reg [15:0]      stage4_fr_entry;
 
+    // Macro clock enables
+    // Each macro's gate opens only for an edge at which it is read or
+    // written. The issue register decides the reads of edge 2 and stage 4 the
+    // writes of edge 5, so these enables are a gate or two from a flop. An
+    // event reads only the books of its own side, and the journal is read
+    // whenever the tag unit may start a lookup.
+    wire issue_access_bid;
+    wire issue_access_ask;
+    wire book_access_bid;
+    wire book_access_ask;
+    wire fanout_access;
+    wire journal_access;
+
+    assign issue_access_bid = issue_valid & ~issue_side;
+    assign issue_access_ask = issue_valid & issue_side;
+    assign book_access_bid = issue_access_bid | (stage4_book_write & ~stage4_side);
+    assign book_access_ask = issue_access_ask | (stage4_book_write & stage4_side);
+    assign fanout_access = issue_valid | stage4_fanout_write;
+    assign journal_access = journal_read | stage4_book_write;
+
     // Market book
     // Accessed on the read phase only. A market update writes its own side
     // and takes its ladder from the event, so the market book is never
@@ -148,19 +169,29 @@ module overlay #(
     assign market_write_ask = sweep_busy | (issue_valid & (issue_kind == KIND_MD) & issue_side);
 
     sram_256x128 u_market_bid (
-        .clk   (clk),
-        .addr  (market_address),
-        .we    (market_write_bid),
-        .wdata (market_write_data),
-        .rdata (market_bid_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (issue_access_bid),
+        .addr       (market_address),
+        .we         (market_write_bid),
+        .wdata      (market_write_data),
+        .rdata      (market_bid_data)
     );
 
     sram_256x128 u_market_ask (
-        .clk   (clk),
-        .addr  (market_address),
-        .we    (market_write_ask),
-        .wdata (market_write_data),
-        .rdata (market_ask_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (issue_access_ask),
+        .addr       (market_address),
+        .we         (market_write_ask),
+        .wdata      (market_write_data),
+        .rdata      (market_ask_data)
     );
 
     // Own books and fan-out table
@@ -188,43 +219,68 @@ module overlay #(
     assign fanout_write = sweep_busy | stage4_fanout_write;
 
     sram_256x128 u_resting_bid (
-        .clk   (clk),
-        .addr  (book_address),
-        .we    (book_write_bid),
-        .wdata (resting_write_data),
-        .rdata (resting_bid_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (book_access_bid),
+        .addr       (book_address),
+        .we         (book_write_bid),
+        .wdata      (resting_write_data),
+        .rdata      (resting_bid_data)
     );
 
     sram_256x128 u_resting_ask (
-        .clk   (clk),
-        .addr  (book_address),
-        .we    (book_write_ask),
-        .wdata (resting_write_data),
-        .rdata (resting_ask_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (book_access_ask),
+        .addr       (book_address),
+        .we         (book_write_ask),
+        .wdata      (resting_write_data),
+        .rdata      (resting_ask_data)
     );
 
     sram_256x128 u_inflight_bid (
-        .clk   (clk),
-        .addr  (book_address),
-        .we    (book_write_bid),
-        .wdata (inflight_write_data),
-        .rdata (inflight_bid_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (book_access_bid),
+        .addr       (book_address),
+        .we         (book_write_bid),
+        .wdata      (inflight_write_data),
+        .rdata      (inflight_bid_data)
     );
 
     sram_256x128 u_inflight_ask (
-        .clk   (clk),
-        .addr  (book_address),
-        .we    (book_write_ask),
-        .wdata (inflight_write_data),
-        .rdata (inflight_ask_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (book_access_ask),
+        .addr       (book_address),
+        .we         (book_write_ask),
+        .wdata      (inflight_write_data),
+        .rdata      (inflight_ask_data)
     );
 
     sram_256x128 u_fanout (
-        .clk   (clk),
-        .addr  (book_address),
-        .we    (fanout_write),
-        .wdata (fanout_write_data),
-        .rdata (fanout_data)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (fanout_access),
+        .addr       (book_address),
+        .we         (fanout_write),
+        .wdata      (fanout_write_data),
+        .rdata      (fanout_data)
     );
 
     // Journal
@@ -239,11 +295,16 @@ module overlay #(
     assign journal_write = sweep_busy | stage4_book_write;
 
     sram_256x64 u_journal (
-        .clk   (clk),
-        .addr  (journal_address),
-        .we    (journal_write),
-        .wdata (journal_write_data),
-        .rdata (journal_word)
+        .clk        (clk),
+        .rst        (logic_rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .access     (journal_access),
+        .addr       (journal_address),
+        .we         (journal_write),
+        .wdata      (journal_write_data),
+        .rdata      (journal_word)
     );
 
     // Read data with forwarding

@@ -1,16 +1,34 @@
-// Single-port SRAM of 256x64, one access a cycle; read data follows the edge
+// Single-port SRAM of 256x64 with its own clock gate; read data follows the edge
 module sram_256x64 (
     input  wire         clk,
+    input  wire         rst,
+    input  wire         sweep_busy,
+    input  wire         force_open,
+    input  wire         scan_en,
+    input  wire         access,
     input  wire [7:0]   addr,
     input  wire         we,
     input  wire [63:0] wdata,
     output wire [63:0] rdata
 );
 
-    // Chip enable is tied high: the macro is clocked every cycle anyway, and a
-    // low enable would make the model return unknown data.
+    wire macro_clock;
+
+    clock_gate u_gate (
+        .clk        (clk),
+        .enable     (access),
+        .rst        (rst),
+        .sweep_busy (sweep_busy),
+        .force_open (force_open),
+        .scan_en    (scan_en),
+        .gclk       (macro_clock)
+    );
+
+    // Chip enable stays tied high, because the model returns unknown data on a
+    // low enable. The gate stops the clock instead, and rdata holds the last
+    // read until the next access.
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clock),
         .ce_in   (1'b1),
         .we_in   (we),
         .addr_in (addr),

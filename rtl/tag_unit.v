@@ -24,6 +24,7 @@ module tag_unit (
     output wire        ack_take,
 
     // Journal lookup
+    output wire        journal_read,
     output wire [7:0]  journal_tag,
     input  wire [63:0] journal_word,
 
@@ -141,6 +142,11 @@ module tag_unit (
 
     assign look_start = phase & head_valid & ~stall & (queue_count != 2'd2);
     assign journal_tag = head_tag;
+
+    // The journal's clock gate leaves out the stall, because the tag compare
+    // is too deep for the gate's enable. A stalled head therefore reads the
+    // journal and leaves the word unused.
+    assign journal_read = phase & head_valid & (queue_count != 2'd2);
 
     always @(posedge clk) begin
         if (logic_rst) begin

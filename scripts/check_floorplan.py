@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan plan.
+"""Holds a placed or later DEF and the flow's settings to the floorplan, scan and SRAM clock plan.
 
 Exit 0 when every check passes, 1 when one fails, 2 when a check cannot run.
 """
@@ -19,6 +19,7 @@ ROW_MIN_WIDTH = 14.0
 SLVT_SHARE = 0.32
 CORE_CHAINS = 15
 CHAIN_SPREAD = 1.10
+SRAM_MACROS = 26
 
 PIN_SIDES = [
     (r"(md|oe|ack)_.*", "west"),
@@ -60,6 +61,26 @@ def read_lef_sizes(paths):
     if not sizes:
         raise CannotRun("no cell sizes in the LEF files")
     return sizes
+
+
+def read_lef_outputs(paths):
+    """Output pin names of each cell and macro."""
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1].startswith("OUTPUT"):
+                    outputs[macro].add(pin)
+    if not any(outputs.values()):
+        raise CannotRun("no output pins in the LEF files")
+    return outputs
 
 
 def statements(text, section):
@@ -298,7 +319,7 @@ def check_chains(checks, design, stage):
                       f"{len(flops)} scan flops, chains not stitched yet" + ("" if stage == "floorplan" else " after placement"))
         return
 
-    buffers = re.compile(r"^(BUF|HB|INV)")
+    buffers = re.compile(r"^(BUF|HB|INV|CKINV)")
 
     def next_stops(net, seen):
         """Scan inputs and scan_out pins reached from a net through buffers."""
@@ -362,6 +383,52 @@ def check_chains(checks, design, stage):
                   f"clk_ring {len(chains[CORE_CHAINS])}; no chain ends on a synchronizer's first stage")
 
 
+def check_sram_clocks(checks, design, outputs):
+    """Each macro clock pin must be driven, through buffers only, by its own SRAM gate."""
+    net_of = {}
+    for net, (terms, _) in design["nets"].items():
+        for term in terms:
+            net_of[term] = net
+    buffers = re.compile(r"^(BUF|HB)")
+    sram = sorted(name for name, (master, _) in design["cells"].items() if master.startswith("fakeram"))
+    gated = 0
+    depths = set()
+    problems = []
+    for macro in sram:
+        own_gate = re.sub(r"\.u_macro$", ".u_gate.u_icg", macro)
+        net = net_of.get((macro, "clk"))
+        steps = 0
+        reached = None
+        while net and reached is None:
+            drivers = [(inst, pin) for inst, pin in design["nets"][net][0]
+                       if inst == "PIN" or pin in outputs.get(design["cells"].get(inst, ("",))[0], ())]
+            if len(drivers) != 1:
+                reached = f"net {net} with {len(drivers)} drivers"
+                break
+            inst, pin = drivers[0]
+            master = "PIN" if inst == "PIN" else design["cells"][inst][0]
+            if master.startswith("ICG") and pin == "GCLK":
+                reached = inst
+            elif buffers.match(master) and steps < 8:
+                net = net_of.get((inst, "A"))
+                steps += 1
+            else:
+                reached = f"{inst} {pin}" if inst != "PIN" else f"port {pin}"
+        if reached == own_gate:
+            gated += 1
+            depths.add(steps)
+        else:
+            problems.append(f"{macro} clk reaches {reached or 'no driver'}")
+    ok = gated == SRAM_MACROS and len(sram) == SRAM_MACROS
+    buffers_on_path = ""
+    if depths:
+        low, high = min(depths), max(depths)
+        buffers_on_path = f", {low} buffer{'' if low == 1 else 's'} on each path" if low == high \
+            else f", {low} to {high} buffers on a path"
+    checks.result("SRAM clocks", ok, f"{gated} of {len(sram)} macro clock pins reach their own clock gate through "
+                  f"buffers alone ({SRAM_MACROS} expected){buffers_on_path}" + ("; " + "; ".join(problems[:3]) if problems else ""))
+
+
 def check_vt(checks, design):
     # Share of standard cells, fill and taps aside
     counted = [master for master, _ in design["cells"].values()
@@ -408,6 +475,7 @@ def main():
             if not os.path.isfile(path):
                 raise CannotRun(f"{path} is missing")
         sizes = read_lef_sizes(args.lef)
+        outputs = read_lef_outputs(args.lef)
         design = read_def(args.def_file)
         check_outline(checks, design)
         check_utilization(checks, design, sizes, args.netlist)
@@ -415,6 +483,7 @@ def main():
         check_pins(checks, design)
         check_macros(checks, design, sizes)
         check_chains(checks, design, args.stage)
+        check_sram_clocks(checks, design, outputs)
         check_vt(checks, design)
         check_layers(checks, design, args.config, args.pdn)
     except (CannotRun, OSError, ValueError, KeyError, AttributeError) as error:
