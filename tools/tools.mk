@@ -14,6 +14,9 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Repair settings of the layout tool, which the tree and ECO scripts source
+export REPAIR_SETTINGS_TCL := $(CURDIR)/tools/repair_settings.tcl
+
 # Synthesis
 SYNTH_DIR := build/flow/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/betanzos.v
@@ -53,7 +56,8 @@ flow-%: $(SYNTH_NETLIST)
 $(FLOW_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/wire_rc.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/wire_rc.tcl \
+    flow/hot_spots.tcl flow/hot_spot_clock.tcl tools/repair_settings.tcl
 	$(FLOW_MAKE) do-cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_pre.tcl
@@ -84,7 +88,7 @@ final: $(FLOW_RESULTS)/6_final.gds
 # report and GDS merge
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/betanzos/eco
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl flow/hot_spots.tcl flow/hot_spot_clock.tcl tools/repair_settings.tcl
 	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_FROM=$(FLOW_RESULTS)/6_final.odb TIMING_SDC=$(CURDIR)/constraints/betanzos_func.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
@@ -139,7 +143,7 @@ scan-enable-timing:
 	head -n 4 $(PATHS_DIR)/scan_en_setup_SS.rpt $(PATHS_DIR)/scan_en_hold_FF.rpt
 
 # Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, and SDC
-# for each mode
+# for each mode, on the sign-off's parasitics of the same layout
 VIEWS_DIR := build/views
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -148,11 +152,11 @@ views: $(FINAL_DIR)/6_final.gds
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(VIEWS_DIR)/betanzos.gds
 	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/betanzos.v
-	$(call corner_session,flow/views_sdc.tcl,SS,$(LAYOUT_FILES) MODE_SDC=constraints/betanzos_func.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_func.sdc,$(VIEWS_DIR)/sdc_func.log)
-	$(call corner_session,flow/views_sdc.tcl,SS,$(LAYOUT_FILES) MODE_SDC=constraints/betanzos_shift.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_shift.sdc,$(VIEWS_DIR)/sdc_shift.log)
+	$(call corner_session,flow/views_sdc.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef MODE_SDC=constraints/betanzos_func.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_func.sdc,$(VIEWS_DIR)/sdc_func.log)
+	$(call corner_session,flow/views_sdc.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef MODE_SDC=constraints/betanzos_shift.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_shift.sdc,$(VIEWS_DIR)/sdc_shift.log)
 	sed '/^set_driving_cell/d' $(VIEWS_DIR)/betanzos_func.sdc > $(VIEWS_DIR)/model.sdc
-	$(call corner_session,flow/views.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=SS VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(RCX_RULES),$(VIEWS_DIR)/views_ss.log)
-	$(call corner_session,flow/views.tcl,FF,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_DIR) RCX_RULES=$(RCX_RULES),$(VIEWS_DIR)/views_ff.log)
+	$(call corner_session,flow/views.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=SS VIEWS_DIR=$(VIEWS_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef,$(VIEWS_DIR)/views_ss.log)
+	$(call corner_session,flow/views.tcl,FF,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/FF.spef,$(VIEWS_DIR)/views_ff.log)
 	rm $(VIEWS_DIR)/model.sdc
 	! grep -l '^source\|/opt/' $(VIEWS_DIR)/*.sdc
 	ls -l $(VIEWS_DIR)
