@@ -3,6 +3,11 @@
 
 set block [ord::get_db_block]
 
+# Repair settings of the layout tool, where the build names any
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+    source $::env(REPAIR_SETTINGS_TCL)
+}
+
 proc clock_cell_kind {master} {
     if {[regexp {^(BUF|HB)} $master]} {
         return buffer
@@ -184,6 +189,62 @@ foreach entry $sram_clocks {
     puts [format "SRAM clock %s at %s ps by level, gate fed %d level(s) above its leaf" \
         [$inst getName] [join $arrivals ", "] $step]
 }
+
+# SRAM read advance
+# The overlay's stage-3 registers capture the resting and in-flight macros'
+# reads behind their own gate, about 100 ps before those macros are clocked,
+# and on release 1.0.1's grid those reads missed setup by up to 36 ps after
+# routing while the same macros' inputs and gates had 70 to 110 ps to spare.
+# Where the least slack of a macro's read paths is below that of its inputs
+# and its gate's enable, the gate is fed from one more level up, up to three
+# more, as long as the least of the three slacks gains 5 ps or more a level.
+proc sram_slacks {macro gate} {
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+    set read [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    set input [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_max}]]
+    set enable [get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_max]
+    return [list $read $input $enable]
+}
+set advanced 0
+foreach entry $sram_clocks {
+    lassign $entry gate buffer inst
+    set macro [get_cells [string map {\\ {}} [$inst getName]]]
+    set gate_cell [dict get $gate_cells [string map {\\ {}} [$gate getName]]]
+    set gate_clock [$gate findITerm CLK]
+    set slacks [sram_slacks $macro $gate_cell]
+    set score [tcl::mathfunc::min {*}$slacks]
+    set levels 0
+    set first $slacks
+    for {set extra 0} {$extra < 3 && [lindex $slacks 0] < [lindex $slacks 1]
+            && [lindex $slacks 0] < [lindex $slacks 2]} {incr extra} {
+        set old [$gate_clock getNet]
+        set feed_driver [net_driver $old]
+        if {$feed_driver eq "" || [clock_cell_kind [[$feed_driver getMaster] getName]] ne "buffer"} {
+            break
+        }
+        $gate_clock disconnect
+        $gate_clock connect [input_net $feed_driver]
+        estimate_parasitics -placement
+        set trial [sram_slacks $macro $gate_cell]
+        if {[tcl::mathfunc::min {*}$trial] < $score + 5.0} {
+            $gate_clock disconnect
+            $gate_clock connect $old
+            estimate_parasitics -placement
+            break
+        }
+        set slacks $trial
+        set score [tcl::mathfunc::min {*}$trial]
+        incr levels
+    }
+    if {$levels} {
+        incr advanced
+        puts [format "SRAM read advance: %s fed %d more level(s) up; read, input and enable slack %s ps before, %s after" \
+            [$inst getName] $levels [join [lmap v $first {format %.1f $v}] ", "] \
+            [join [lmap v $slacks {format %.1f $v}] ", "]]
+    }
+}
+puts "SRAM gates fed higher for their reads: $advanced"
 
 report_clock_skew -digits 1
 

@@ -12,6 +12,14 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_FROM)
 source $::env(LAYER_PARASITICS_FILE)
+# Legalization keeps every clock cell, the useful-skew buffers too, out of the
+# hot-spot regions, as after the tree
+source [file join [file dirname [info script]] hot_spot_clock.tcl]
+
+# Repair settings of the layout tool, where the build names any
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+    source $::env(REPAIR_SETTINGS_TCL)
+}
 source [file join [file dirname [info script]] route_pre.tcl]
 
 # Parasitics of the routed wires, read for each corner
@@ -98,6 +106,88 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}[at_mean_arrival clk_ring] -min -60.0 [get_ports {scan_in[15]}]
 
+# Early launch
+# A register clocked late on a long branch of the tree can start many of the
+# last misses: on the release 1.1 layout u_sweep.sweep_busy, clocked 66 ps
+# after the registers' mean, started 33 of the 137 paths within 5 ps of
+# missing, into clock gate enables and SRAM addresses. Such a start register's
+# clock pin moves one level up the tree, onto the input net of the buffer
+# that clocks it, so it launches earlier by the arrival that level saves. It
+# moves only where its own inputs keep 25 ps of setup and its outputs 10 ps
+# of hold after the move, and the level saves 10 ps or more. SRAM macros and
+# clock gates stay where they are. Paths within 10 ps of missing count, since
+# a reroute can take that much from a path that no repair touched.
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc early_launch {} {
+    set block [ord::get_db_block]
+    set seen {}
+    set moved 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10.0] {
+        set start [get_property $path_end startpoint]
+        set register [get_cells -quiet -of_objects $start]
+        if {![llength $register]} {
+            continue
+        }
+        set name [get_full_name $register]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set master [get_property $register ref_name]
+        if {[string match ICG* $master] || [string match fakeram* $master]} {
+            continue
+        }
+        set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
+        set inputs [get_pins -of_objects $register -filter "direction==input && is_clock==0"]
+        set outputs [get_pins -of_objects $register -filter "direction==output"]
+        if {[llength $clock_pin] != 1 || ![llength $inputs]} {
+            continue
+        }
+        set input_slack [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_max}]]
+        set output_hold [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_min}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set clock_iterm [$inst findITerm [get_property $clock_pin lib_pin_name]]
+        set driver [eco_driver [$clock_iterm getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set driver_input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set driver_input $iterm
+            }
+        }
+        set feed [$driver_input getNet]
+        set driver_pin [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver_input getMTerm] getName]"]
+        set gain [expr {[get_property $clock_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+        if {$gain < 10.0 || $input_slack - $gain < 25.0 || $output_hold - $gain < 10.0} {
+            puts [format "Early launch: %s left, a level saves %.1f ps, input setup %.1f ps, output hold %.1f ps" \
+                $name $gain $input_slack $output_hold]
+            continue
+        }
+        $clock_iterm disconnect
+        $clock_iterm connect $feed
+        incr moved
+        puts [format "Early launch: %s one level up, %.1f ps earlier, path slack %.1f ps, input setup %.1f ps, output hold %.1f ps" \
+            $name $gain [get_property $path_end slack] $input_slack $output_hold]
+    }
+    puts "Registers launched earlier: $moved"
+}
+
+early_launch
+report_worst_slack -max
+
 # Useful skew
 # The last setup misses are registers behind the SRAM read data and the
 # implied-stream ready inputs, which sizing no longer mends. Where a
@@ -159,7 +249,7 @@ proc repair_and_route {before} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     set_dont_use $::env(DONT_USE_CELLS)
     repair_design
-    detailed_placement
+    legalize_outside_hot_spots
 
     # Stale wires
     set stale 0
@@ -180,24 +270,48 @@ proc repair_and_route {before} {
 
 repair_and_route $before
 
-# Second round
-set spef $::env(RESULTS_DIR)/eco_round.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "After the first round: setup %.2f ps, hold %.2f ps" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
-    repair_and_route [net_shapes]
+# Later rounds
+# Each round repairs on parasitics extracted from the wires of the one
+# before, with the early launch of the registers that now start the misses,
+# up to four rounds in all, while a miss is left. A round can come out worse
+# than the one before, since every reroute moves wires that no repair saw, so
+# the round with the best of its least setup and hold slack is the one saved.
+proc measure_round {round} {
+    set spef $::env(RESULTS_DIR)/eco_round.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    set setup_slack [sta::worst_slack -max]
+    set hold_slack [sta::worst_slack -min]
+    puts [format "After round %d: setup %.2f ps, hold %.2f ps" $round $setup_slack $hold_slack]
+    return [list $setup_slack $hold_slack]
 }
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Fill and supplies, and the database of the round
+proc save_round {round} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+    puts "ECO result saved from round $round"
+}
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+lassign [measure_round 1] setup_slack hold_slack
+set best [tcl::mathfunc::min $setup_slack $hold_slack]
+set best_round 1
+save_round 1
+for {set round 2} {$round <= 4 && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
+    set before [net_shapes]
+    early_launch
+    repair_and_route $before
+    lassign [measure_round $round] setup_slack hold_slack
+    if {[tcl::mathfunc::min $setup_slack $hold_slack] > $best} {
+        set best [tcl::mathfunc::min $setup_slack $hold_slack]
+        set best_round $round
+        save_round $round
+    }
+}
+puts [format "ECO rounds: %d run, round %d saved, least slack %.2f ps" [expr {$round - 1}] $best_round $best]

@@ -3,7 +3,8 @@
 # clock-to-output. The timing model is written from the functional SDC
 # without set_driving_cell, since a model counts the driver into every arc
 # of the ports.
-# Environment: LAYOUT_DB, VIEW_SDC, TIMING_LIBS, VIEW_CORNER, VIEWS_DIR, RCX_RULES
+# Environment: LAYOUT_DB, VIEW_SDC, TIMING_LIBS, VIEW_CORNER, VIEWS_DIR,
+# VIEW_SPEF
 
 foreach library $::env(TIMING_LIBS) {
     read_liberty $library
@@ -12,9 +13,14 @@ read_db $::env(LAYOUT_DB)
 set corner [string tolower $::env(VIEW_CORNER)]
 
 # Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEWS_DIR)/betanzos_$corner.spef
+# The views carry the sign-off's parasitics of the corner. The layout tool's
+# own extraction read the held-count registers behind the implied-stream
+# ready inputs about 11 ps faster, and a model written on it gave those inputs
+# 14.4 ps more setup slack at SS than the block's timing on the sign-off's.
+if {![file exists $::env(VIEW_SPEF)]} {
+    error "no sign-off parasitics at $::env(VIEW_SPEF): run the sign-off first"
+}
+file copy -force $::env(VIEW_SPEF) $::env(VIEWS_DIR)/betanzos_$corner.spef
 read_spef $::env(VIEWS_DIR)/betanzos_$corner.spef
 
 # Timing model
