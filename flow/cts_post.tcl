@@ -58,10 +58,14 @@ proc output_net {inst} {
 # The walk goes down from the port through buffers and inverters only, and
 # keeps the buffers of true polarity whose nets drive register clock pins.
 set leaves {}
+set tree_buffers {}
 set pending [list [list [[$block findBTerm clk_core] getNet] 0 ""]]
 while {[llength $pending]} {
     set pending [lassign $pending entry]
     lassign $entry net inverted driver
+    if {!$inverted && $driver ne "" && [clock_cell_kind [[$driver getMaster] getName]] eq "buffer"} {
+        lappend tree_buffers $driver
+    }
     set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -245,6 +249,107 @@ foreach entry $sram_clocks {
     }
 }
 puts "SRAM gates fed higher for their reads: $advanced"
+
+# Port registers near the mean
+# The sign-off holds every register on a port path to within 5% of the period
+# (37 ps) of the registers' mean clock arrival, midway between early and late.
+# The tree builder hung the implied-stream ready inputs' held counts and lane
+# 1's queue counts on leaves 44 to 76 ps after the mean, which sizing later
+# could not pull back, and hanging them straight on a trunk net loaded it and
+# made thousands of registers below it late. The port registers of the
+# ungated tree more than 20 ps after the mean therefore get leaves of their
+# own (registers early by the placement estimate were within the limit once
+# routed, and are left): the registers of one leaf get a new BUFx4f, placed at their centre and
+# fed from the tree buffer within 50 um whose output, plus the 20 ps that such
+# a leaf adds, comes nearest 5 ps after the mean.
+set mean [mean_clock_arrival clk_core slow]
+set port_cells {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {[llength $cell]} {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {[llength $cell]} {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
+set source_offsets {}
+foreach source $tree_buffers {
+    set output [get_pins "[string map {\\ {}} [$source getName]]/Y"]
+    dict set source_offsets $source [expr {[clock_arrival $output] - $mean}]
+}
+# Late port registers by the leaf that clocks them
+set late {}
+foreach name [dict keys $port_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$clock_iterm getNet]]
+    if {$driver eq "" || ![dict exists $source_offsets $driver]} {
+        continue
+    }
+    set offset [expr {[clock_arrival [get_pins -of_objects [get_cells $name] -filter "is_clock==1"]] - $mean}]
+    if {$offset > 20.0} {
+        dict lappend late $driver [list $inst $clock_iterm $offset]
+    }
+}
+set port_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set port_leaves 0
+dict for {driver members} $late {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign [[lindex $member 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set best ""
+    dict for {source source_offset} $source_offsets {
+        lassign [$source getLocation] source_x source_y
+        if {abs($source_x - $x) + abs($source_y - $y) > 50 * $dbu} {
+            continue
+        }
+        set miss [expr {abs($source_offset + 20.0 - 5.0)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $source $miss $source_offset]
+        }
+    }
+    if {$best eq "" || [lindex $best 1] > 15.0} {
+        puts [format "Port registers of %s left: no tree buffer within 50 um near the mean" [$driver getName]]
+        continue
+    }
+    lassign $best source miss source_offset
+    set leaf [odb::dbInst_create $block $port_leaf_master "clkbuf_port_${port_leaves}_clk_core"]
+    set net [odb::dbNet_create $block "clknet_port_${port_leaves}_clk_core"]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect [output_net $source]
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    foreach member $members {
+        lassign $member inst clock_iterm offset
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+    }
+    incr port_leaves
+    puts [format "Port leaf %s: %d registers of %s (%s ps) now fed from %s (%+.1f ps at its output)" \
+        [$leaf getName] [llength $members] [$driver getName] \
+        [join [lsort -unique [lmap member $members {format %+.0f [lindex $member 2]}]] " "] \
+        [$source getName] $source_offset]
+}
+estimate_parasitics -placement
+puts "Port leaves added: $port_leaves"
 
 report_clock_skew -digits 1
 

@@ -106,6 +106,158 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}[at_mean_arrival clk_ring] -min -60.0 [get_ports {scan_in[15]}]
 
+# Output terminal of a net's driver
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Port registers near the mean
+# The sign-off holds every register on a port path to within 5% of the period
+# (37 ps) of the registers' mean clock arrival at every corner, taken midway
+# between early and late. The tree can leave a leaf later than that: on the
+# release 1.1 layout the held counts and queue counts behind the
+# implied-stream ready inputs came 45.6 ps after the mean. Such a register's
+# clock buffers are sized up, one buffer a step, whichever gains most, until
+# it lies within 25 ps of the mean or no size gains 2 ps. Only the three
+# buffers nearest the register are sized, since a buffer near the root moves
+# the mean with it. Every round does this again on its own wires, as a
+# reroute moved these registers by up to 6 ps. The useful skew and the early
+# launch below keep port registers inside the same 25 ps.
+set port_window 25.0
+proc midway_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    set head "(clk_core ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc port_registers {} {
+    set found {}
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+        if {[llength $cell]} {
+            dict set found [get_full_name $cell] 1
+        }
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+        set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+        if {[llength $cell]} {
+            dict set found [get_full_name $cell] 1
+        }
+    }
+    set registers {}
+    foreach name [dict keys $found] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master] || [string match fakeram* $master]} {
+            continue
+        }
+        set clock_pin [get_pins -of_objects $cell -filter "is_clock==1"]
+        if {[llength $clock_pin] == 1 && [midway_arrival $clock_pin] ne ""} {
+            dict set registers $name $clock_pin
+        }
+    }
+    return $registers
+}
+
+# Offset of a register's clock from the mean, or "" for other registers
+proc port_offset {name} {
+    if {![dict exists $::port_regs $name]} {
+        return ""
+    }
+    return [expr {[midway_arrival [dict get $::port_regs $name]] - $::port_mean}]
+}
+
+proc report_port_window {label} {
+    set ::port_mean [mean_clock_arrival clk_core slow]
+    set low 1e9
+    set high -1e9
+    dict for {name pin} $::port_regs {
+        set offset [expr {[midway_arrival $pin] - $::port_mean}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+    }
+    puts [format "Port registers %s: %d, clock from %.1f to %+.1f ps of the mean %.1f ps" \
+        $label [dict size $::port_regs] $low $high $::port_mean]
+    return [expr {max($high, -$low)}]
+}
+
+proc clock_buffers_of {clock_pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $clock_pin]]]
+    set net [[$inst findITerm [get_property $clock_pin lib_pin_name]] getNet]
+    set buffers {}
+    while {$net ne "NULL"} {
+        set driver [eco_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend buffers [$driver getInst]
+        set net "NULL"
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $buffers
+}
+
+set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc pull_port_registers {} {
+    set sized 0
+    dict for {name pin} $::port_regs {
+        for {set step 0} {$step < 6} {incr step} {
+            set offset [port_offset $name]
+            if {$offset <= $::port_window} {
+                break
+            }
+            set best {}
+            foreach buffer [lrange [clock_buffers_of $pin] 0 2] {
+                set master [[$buffer getMaster] getName]
+                set size [lsearch -exact $::buffer_sizes $master]
+                if {$size < 0 || $size + 1 >= [llength $::buffer_sizes]} {
+                    continue
+                }
+                set bigger [lindex $::buffer_sizes [expr {$size + 1}]]
+                set label [string map {\\ {}} [$buffer getName]]
+                replace_cell $label $bigger
+                set gain [expr {$offset - [port_offset $name]}]
+                replace_cell $label $master
+                if {$gain >= 2.0 && (![llength $best] || $gain > [lindex $best 0])} {
+                    set best [list $gain $label $bigger]
+                }
+            }
+            if {![llength $best]} {
+                puts [format "Port register %s left %.1f ps after the mean: no size gains 2 ps" $name $offset]
+                break
+            }
+            lassign $best gain label bigger
+            replace_cell $label $bigger
+            incr sized
+            puts [format "Port register %s: %s to %s, %.1f ps earlier" $name $label $bigger $gain]
+        }
+    }
+    puts "Clock buffers sized up for port registers: $sized"
+}
+
+set ::port_regs [port_registers]
+report_port_window "at the start"
+pull_port_registers
+report_port_window "after sizing"
+
 # Early launch
 # A register clocked late on a long branch of the tree can start many of the
 # last misses: on the release 1.1 layout u_sweep.sweep_busy, clocked 66 ps
@@ -117,15 +269,6 @@ set_input_delay {*}[at_mean_arrival clk_ring] -min -60.0 [get_ports {scan_in[15]
 # of hold after the move, and the level saves 10 ps or more. SRAM macros and
 # clock gates stay where they are. Paths within 10 ps of missing count, since
 # a reroute can take that much from a path that no repair touched.
-proc eco_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc early_launch {} {
     set block [ord::get_db_block]
     set seen {}
@@ -171,6 +314,11 @@ proc early_launch {} {
         set feed [$driver_input getNet]
         set driver_pin [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver_input getMTerm] getName]"]
         set gain [expr {[get_property $clock_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+        set offset [port_offset $name]
+        if {$offset ne "" && $offset - $gain < -$::port_window} {
+            puts [format "Early launch: %s left, a port register %.1f ps from the mean" $name $offset]
+            continue
+        }
         if {$gain < 10.0 || $input_slack - $gain < 25.0 || $output_hold - $gain < 10.0} {
             puts [format "Early launch: %s left, a level saves %.1f ps, input setup %.1f ps, output hold %.1f ps" \
                 $name $gain $input_slack $output_hold]
@@ -220,6 +368,11 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoi
     set hold_slack [get_property $data_pin slack_min]
     if {[llength $clock_pin] != 1 || $output_slack < 25.0 || $hold_slack < 25.0} {
         puts "Useful skew: [get_full_name $data_pin] left, output slack $output_slack, hold slack $hold_slack"
+        continue
+    }
+    set offset [port_offset [get_full_name $register]]
+    if {$offset ne "" && $offset + 20.0 > $port_window} {
+        puts [format "Useful skew: [get_full_name $data_pin] left, a port register %.1f ps from the mean" $offset]
         continue
     }
     set location [[[ord::get_db_block] findInst [get_full_name $register]] getLocation]
@@ -275,7 +428,8 @@ repair_and_route $before
 # before, with the early launch of the registers that now start the misses,
 # up to four rounds in all, while a miss is left. A round can come out worse
 # than the one before, since every reroute moves wires that no repair saw, so
-# the round with the best of its least setup and hold slack is the one saved.
+# the round with the best of its least setup and hold slack, and of the port
+# registers' margin to 32 ps from the mean, is the one saved.
 proc measure_round {round} {
     set spef $::env(RESULTS_DIR)/eco_round.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -285,7 +439,9 @@ proc measure_round {round} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
     puts [format "After round %d: setup %.2f ps, hold %.2f ps" $round $setup_slack $hold_slack]
-    return [list $setup_slack $hold_slack]
+    set spread [report_port_window "after round $round"]
+    # The sign-off allows 37 ps; 5 ps of it are kept for its own extraction
+    return [list $setup_slack $hold_slack [expr {32.0 - $spread}]]
 }
 
 # Fill and supplies, and the database of the round
@@ -299,19 +455,22 @@ proc save_round {round} {
     puts "ECO result saved from round $round"
 }
 
-lassign [measure_round 1] setup_slack hold_slack
-set best [tcl::mathfunc::min $setup_slack $hold_slack]
+lassign [measure_round 1] setup_slack hold_slack port_margin
+set best [tcl::mathfunc::min $setup_slack $hold_slack $port_margin]
 set best_round 1
 save_round 1
-for {set round 2} {$round <= 4 && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
+for {set round 2} {$round <= 4 && $best < 0} {incr round} {
     set before [net_shapes]
+    pull_port_registers
+    report_port_window "after sizing"
     early_launch
     repair_and_route $before
-    lassign [measure_round $round] setup_slack hold_slack
-    if {[tcl::mathfunc::min $setup_slack $hold_slack] > $best} {
-        set best [tcl::mathfunc::min $setup_slack $hold_slack]
+    lassign [measure_round $round] setup_slack hold_slack port_margin
+    if {[tcl::mathfunc::min $setup_slack $hold_slack $port_margin] > $best} {
+        set best [tcl::mathfunc::min $setup_slack $hold_slack $port_margin]
         set best_round $round
         save_round $round
     }
 }
-puts [format "ECO rounds: %d run, round %d saved, least slack %.2f ps" [expr {$round - 1}] $best_round $best]
+puts [format "ECO rounds: %d run, round %d saved, least of setup, hold and port margin %.2f ps" \
+    [expr {$round - 1}] $best_round $best]
