@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--write", type=Path, help="write the regions found as a Tcl list for the layout flow")
     parser.add_argument("--source", help="the run's name for the written file's header")
     parser.add_argument("--regions", type=Path, help="count clock cells inside the regions of an earlier run")
+    parser.add_argument("--keep", action="store_true",
+                        help="with --write and --regions, write the earlier regions too, after the new ones")
     args = parser.parse_args()
     try:
         supply, die, regions, summary = find_regions(args.run)
@@ -209,7 +211,16 @@ def main():
         for region in given:
             print(f"{region['name']:<16} {len(region['clock']):>3}  {' '.join(region['clock']) or '-'}")
     if args.write:
-        write_regions(args.write, args.source or args.run, regions)
+        written = list(regions)
+        if args.keep:
+            names = {region["name"] for region in regions}
+            for region in given:
+                kept = dict(region)
+                while kept["name"] in names:
+                    kept["name"] += "_kept"
+                names.add(kept["name"])
+                written.append(kept)
+        write_regions(args.write, args.source or args.run, written)
         print(f"regions written to {args.write}")
     return 0
 
