@@ -29,7 +29,17 @@ SRAM clocks         ``make check-floorplan-cts``               the tree's DEF wi
                                                                ``make check-sram-clocks-case``
 SRAM clock gating   ``make gate-count``                        ``tests/cases/gate_count_journal_access.patch``,
                                                                ``make gate-count-case``
+SRAM power groups   ``python3 scripts/power_groups.py RUN``    a copy of the power table with the journal
+                                                               macro renamed (seen to fail, not a target)
 ==================  =========================================  =============================================
+
+``scripts/power_groups.py`` sums the sign-off's per-instance power
+(``power/instances.tsv`` of a run folder) by the macro groups of the plan's
+SRAM clock power table and prints each group's power and its power a macro.
+It fails when a macro falls in no group or in two, or when a group has not
+its count of macros; it holds no power limit, since the gate count above holds
+the clock edges. It was seen to fail on a copy of sign-off run 10's table with
+the journal macro renamed (``FAIL  journal: 0 macros, 1 expected``).
 
 IR drop
 -------

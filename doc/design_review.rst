@@ -308,10 +308,10 @@ gives the figures in rows 6, 10, 11 and 20.
      - Each SRAM gate takes the place of the leaf that feeds the macro's own
        clock buffer, and the hooks keep the gate in the path. The gate's
        enable is timed against its lead over the pin.
-     - In release 1.1, which is kept apart from release 1.0.1: ``make
-       check-floorplan-cts`` (26 of 26 macro clock pins behind their gate)
-       and ``check-sram-clocks-case``, the equivalence check of the routed
-       netlist, and the enable slack of ``runs/sram-gates.rst``
+     - ``make check-floorplan-cts`` (26 of 26 macro clock pins behind their
+       gate) and ``check-sram-clocks-case`` on release 1.1's layout, the
+       sign-off's equivalence check and ``make equivalence-final`` of its
+       routed netlist, and the enable slack in ``runs/signoff-10.rst``
    * - 24
      - The plan's access fractions were wrong. Resting and in-flight macros
        are read on a quarter of the edges, not three quarters, and each bank is
@@ -319,7 +319,7 @@ gives the figures in rows 6, 10, 11 and 20.
      - minor
      - Recounted: about 14 macros' worth of clock, about 54 mW of SRAM power,
        about 63 mW sustained. The 80 mW target stands.
-     - In release 1.1, which is kept apart from release 1.0.1: ``make
-       gate-count`` (every group at the plan's share over the full-rate
-       window, and no edge while idle), and ``gate-count-case``. The sustained
-       power by macro group has not been measured yet.
+     - ``make gate-count`` (every group at the plan's share over the
+       full-rate window, and no edge while idle), ``gate-count-case``, and the
+       sustained power by macro group of sign-off run 10
+       (``runs/signoff-10.rst``)

@@ -122,11 +122,11 @@ view                        content and how it is made
                             count from
 ``betanzos.v``              Verilog of the routed block, with the scan chains
                             stitched
-``betanzos_ss.spef``        parasitics extracted in each corner's session. ASAP7 has
-                            one set of extraction rules, so the two files give the
-``betanzos_ff.spef``        same parasitics. A few coupling capacitors can come out
-                            with other node numbers, since each session extracts
-                            on its own
+``betanzos_ss.spef``        the sign-off's parasitics of each corner, which the
+                            corner's model is written on, so ``make views`` needs a
+``betanzos_ff.spef``        sign-off run of the same layout first. ASAP7 has one set
+                            of extraction rules, so the two files give the same
+                            parasitics
 ``betanzos_func.sdc``       the functional mode, ``scan_en`` held at 0
 ``betanzos_shift.sdc``      the scan shift mode, every clock at 100 MHz and
                             ``scan_en`` timed as an input
@@ -218,9 +218,17 @@ setup at SS and 12.0 ps of hold at FF.
 
 On release 1.0.1's layout (views check on sign-off run 9's build,
 ``runs/signoff-9.rst``) every group but one again came within 10 ps of the
-layout column. The implied-stream ready inputs did not: the views give them
-19.9 ps of setup at SS, the layout 5.4 ps. The cause has not been found, so for
-``imp_ready`` an integrator should take the block's 5.4 ps, not the model's.
+layout column. The implied-stream ready inputs did not: the views gave them
+19.9 ps of setup at SS, the layout 5.4 ps. Those views were written on the
+layout tool's own extraction, which read the held-count registers' paths
+about 11 ps faster than the sign-off's parasitics. The views are now written
+on the sign-off's parasitics of each corner. On release 1.1's layout (sign-off
+run 11's build, ``runs/signoff-10.rst``) every group then agrees with the
+layout column to 7.1 ps, the implied-stream ready inputs to 4.3 ps (23.0 ps
+in the views, 18.7 ps in the layout at SS); the least at the top is
+``imp_data`` with 3.0 ps of setup at SS. Release 1.0.1's views were not
+written again this way, so for its ``imp_ready`` an integrator should still
+take the block's 5.4 ps.
 
 What the views leave out:
 

@@ -309,6 +309,47 @@ earlier still when the gate was moved up the tree. The floorplan check counts
 the macro clock pins that reach their own gate through buffers alone, and
 expects all 26.
 
+The overlay's stage-3 registers capture the resting and in-flight macros'
+reads behind their own stage gate, about 100 ps before those macros are
+clocked. On release 1.0.1's grid the first layout of release 1.1 missed setup
+by 35.7 ps after the ECO on such a read (the in-flight ask macro into
+``stage3_level_plus[0]``), while the same macro's inputs had 96 ps and its
+gate's enable 85 ps to spare. After the balancing above, the hook therefore
+compares, for each macro, the least setup slack of its read paths with that
+of its inputs and of its gate's enable, on the placement estimates before
+repair. Where the reads have the least, the gate is fed from one more level
+up, up to three more, for as long as the least of the three gains 5 ps or
+more a level. On release 1.1's layout this moved the in-flight ask macro's
+gate one more level and the market ask macro's two.
+
+The ECO stage also launches some registers earlier. A register clocked late on
+a long branch can start many of the last misses: ``u_sweep.sweep_busy``,
+clocked 66 ps after the registers' mean, started 33 of the 137 paths within
+5 ps of missing on one layout, into clock gate enables and SRAM addresses.
+Such a start register's clock pin moves one level up the tree, onto the input
+net of the buffer that clocks it, where its own inputs keep 25 ps of setup
+and its outputs 10 ps of hold, and the level saves 10 ps or more. A register
+behind a clock gate stays behind it, since only buffers are passed. Like the
+useful skew of the capture registers, this changes no logic, and the
+equivalence check of the routed netlist covers it.
+
+The sign-off holds every register on a port path to within 5% of the period
+(37 ps) of the registers' mean clock arrival. The tree builder hung the
+implied-stream ready inputs' held counts and lane 1's queue counts on leaves
+that came 45.6 ps after the mean once routed, and the first record run of
+release 1.1 failed that check (``runs/signoff-10.rst``). After the tree, the
+port registers of the ungated tree more than 20 ps after the mean (by the
+placement estimate) therefore get leaves of their own: the port registers of
+one leaf get a new BUFx4f at their centre, fed from the tree buffer within
+50 um whose output, plus the 20 ps that such a leaf adds, comes nearest 5 ps
+after the mean. Five such leaves took 29 registers. The ECO then sizes up the
+nearest three clock buffers of any port register still more than 25 ps from
+the mean, keeps its useful skew and early launch inside those 25 ps, and
+weighs the port registers' margin when it chooses the round to save. On the
+release layout the port registers lie within 35.6 ps of the mean by the
+sign-off (run 11), and the SRAM gates' enables keep +79.5 ps of setup at SS
+and +97.1 ps of hold at FF on the sign-off's parasitics.
+
 The flow run of the release 1.1 RTL (``runs/sram-gates.rst``) gave these
 figures, at SS for setup and arrival and at FF for hold:
 
@@ -535,6 +576,89 @@ gave more congestion and 21 ps less setup after the tree, and was dropped.
 The hot-spot straps of release 1.0 are left out, since M5 would then take
 over 15% of its tracks in their regions; the clock cells still stay out of
 those regions. The figures of the new grid are in ``runs/signoff-8.rst``.
+
+SRAM clock power
+~~~~~~~~~~~~~~~~
+
+The kit views charge 1.345 pJ on each clock edge, rising and falling, which is
+3.63 mW at 1.35 GHz, and give 0.13 mW of leakage, so a macro clocked on every
+edge draws about 3.76 mW. Release 1.0 clocked every macro so, and the 26 macros
+took about 98 mW of the 106.7 mW that sign-off run 3 gave for the whole
+sustained run, although the pipeline touches each macro on about half of the edges. With the
+SRAM gates, a macro's clock power follows the share of edges at which it is
+accessed.
+
+The table counts these shares from the pipeline table for the full-rate part of
+the sustained workload: one market update every two cycles, on distinct legs
+with a spread in every lane, half of them on each side. A market update writes
+its side of the market book, reads its side of the resting and in-flight books
+and the fan-out table, and is broadcast to every lane, where each bank is read
+at edge 8 and written at edge 11. A group's power is 3.63 mW for each macro's
+worth of edges plus the leakage of its macros.
+
+===============  ======  ===============  =============  ==========
+macro group      macros  edges accessed   macros' worth  SRAM power
+===============  ======  ===============  =============  ==========
+market book      2       a quarter        0.5            2.1 mW
+resting book     2       a quarter        0.5            2.1 mW
+in-flight book   2       a quarter        0.5            2.1 mW
+fan-out table    1       half             0.5            1.9 mW
+journal          1       none             0              0.1 mW
+shadow copies    12      half             6              23.3 mW
+banks            6       every            6              22.6 mW
+all              26                       14             about 54 mW
+===============  ======  ===============  =============  ==========
+
+That is about 54 mW of SRAM power in place of 98. The plan first added the
+rest of the block as release 1.0 drew it over the whole sustained run (about
+9 mW) and expected about 63 mW, against the target of at most 80 mW over the
+full-rate window. That sum was wrong: over the full-rate window the
+registers, the tree and the logic draw about 42 mW, not 9 (sign-off run 9 on
+release 1.0.1: 141.1 mW over the window, of which the macros 99.1 mW), so the
+expected figure over the window is about 54 + 42 = 96 mW.
+
+The sign-off's per-instance power under the sustained workload over its
+window, summed by macro group (``scripts/power_groups.py``) on release 1.1's
+layout (sign-off run 11's build). Release 1.0.1 clocks every macro on every
+edge; its column shares run 9's 99.1 mW of macro power out by macro count,
+since run 9's per-instance table was not kept, and is derived, not measured:
+
+=====================  ======  ===================  ===================  ==========
+macro group            macros  release 1.0.1 (mW),  release 1.1 (mW),    plan's
+                               run 9, derived       run 11               estimate
+=====================  ======  ===================  ===================  ==========
+market book            2       7.6                  2.13                 2.1
+resting and in-flight  4       15.2                 4.15                 4.2
+fan-out table          1       3.8                  1.97                 1.9
+journal                1       3.8                  0.13                 0.1
+shadow copies          12      45.7                 23.94                23.3
+banks                  6       22.9                 22.84                22.6
+all macros             26      99.1                 55.16                about 54
+rest of the block              42.0                 42.48                (9, wrong)
+total                          141.1                97.64                about 63
+=====================  ======  ===================  ===================  ==========
+
+Each group matches its estimate to within about 0.2 mW a macro, so the
+gating works as planned, and the gate count (``make gate-count``) holds the
+clock edges to the schedule. The total misses the 80 mW target by about
+18 mW. Gating alone cannot meet it: the banks (clocked on every edge, read
+at edge 8 and written at edge 11) and the shadow copies (both copies of a lane
+open on every broadcast) take about 47 mW between them, and the rest of the
+block about 42 mW. Meeting 80 mW needs an RTL change beyond this release, such
+as writing a bank only when its compare result changed (which needs the
+change known one edge earlier, for the gate's enable) or opening only the
+shadow copy that a broadcast writes and reads, or a lower-power rest of the
+block.
+
+The power virus sets the force-open bit, which opens every SRAM gate, so each
+macro is clocked on every edge of the force-open interval and draws its full
+3.76 mW there, at or above the specification's estimate. Outside that interval
+the virus run resets, sweeps, loads the fan-out table and fills the books with
+the gates closed. The virus power and its IR load must therefore be taken over
+the force-open interval only, and each macro's power is held to its estimate
+on the virus run alone. The sustained IR map uses the measured, gated SRAM
+power.
+
 
 Hot spots
 ~~~~~~~~~

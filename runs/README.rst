@@ -13,11 +13,12 @@ leave out taps and fill. Run 20 is the sign-off's power and IR checks on
 run 15's layout over the power virus's own window, and runs 21 and 22 the
 widened grid that was tried and withdrawn after it. Run 23 is sign-off run 8,
 the record run of release 1.0.1 on its denser grid, and run 24 is sign-off run 9, its release
-run from a clean checkout. Run 16 reads the hand-off views of run 15's layout at a
+run from a clean checkout. Runs 25 to 27 are release 1.1 on
+release 1.0.1's grid: sign-off run 10, a record run that failed the clock
+check on port registers, sign-off run 11, its record run, and sign-off run 12,
+its release run from a clean checkout. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
-sign-off's parasitics in the layout tool. Run 23 is sign-off run 8, the record run of
-release 1.0.1 on its denser grid.
-
+sign-off's parasitics in the layout tool. 
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    area (um2)  record
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
@@ -45,9 +46,11 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 22   f6825c2     route          -301.5    -200,085   n/a       0         0      n/a         ``signoff-7.rst``
 23   08373a5     sign-off       +5.3      0          +6.8      0         0      14,927      ``signoff-8.rst``
 24   8f46edc     sign-off       +5.3      0          +6.8      0         0      14,927      ``signoff-9.rst``
+25   2e1dc30     sign-off       +14.0     0          +5.2      0         0      15,241      ``signoff-10.rst``
+26   149d41a     sign-off       +13.5     0          +5.8      0         0      15,048      ``signoff-10.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check
-``record`` compares with each later run. It was last written by sign-off run 8
-(run 23), on the virus window.
+``record`` compares with each later run. It was last written by sign-off run 11
+(run 26), release 1.1's record run on the virus window.
