@@ -48,6 +48,7 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 24   8f46edc     sign-off       +5.3      0          +6.8      0         0      14,927      ``signoff-9.rst``
 25   2e1dc30     sign-off       +14.0     0          +5.2      0         0      15,241      ``signoff-10.rst``
 26   149d41a     sign-off       +13.5     0          +5.8      0         0      15,048      ``signoff-10.rst``
+27   74c0fa7     sign-off       +13.5     0          +5.8      0         0      15,048      ``signoff-10.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run

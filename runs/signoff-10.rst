@@ -216,9 +216,20 @@ break too. Seeds 24 and 25 were started to pass 480.
 Run 12 (release)
 ----------------
 
-The release run (``make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_FLAGS=--release`` in a clean clone under ``/work``, beside the
-specification's lock) had not ended when this record was written. Its clone
-was made at 4997ecc, whose flow inputs equal 74c0fa7's, and ran ``make eco``
-first: its ECO DEF equals run 11's byte for byte. It was then fast-forwarded
-to 74c0fa7, which adds only the record and documents, before ``make signoff``.
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` ran in a
+clean clone under ``/work``, beside the specification's lock, with an empty
+``build/``. The clone was made at 4997ecc, whose flow inputs equal 74c0fa7's,
+and ran ``make eco`` first (15 minutes at eight threads from synthesis): its
+ECO DEF equals run 11's byte for byte. It was then fast-forwarded to 74c0fa7,
+which adds only the record and documents, and ``make signoff`` rebuilt
+nothing before the sign-off::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS betanzos: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal run 11's (setup +13.456 ps, hold +5.821 ps, 191.09 mW). The
+project's checks in the same ``make signoff`` passed: scan shift of 16
+chains, the four-state check, the floorplan check of the ECO DEF, the IR
+script on both workloads (the same figures as run 11), the window check of
+both windows, and the hot-spot finder, which reports the same two regions.
