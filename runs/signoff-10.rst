@@ -207,11 +207,21 @@ DRC windows
 -----------
 
 The deck runs on 120 of the die's 600 windows a run. Besides run 11's own
-draw, three more ran on the same layout with other seeds, at two threads each
+draw, five more ran on the same layout with other seeds, at two threads each
 (``signoff run signoff/betanzos.toml --only drc --seed N -j 2 --out
-build/signoff/drc_seedN``, N = 21, 22, 23). Counted by distinct window files,
-they judged 468 windows, with no marker outside the 14 rules that stock blocks
-break too. Seeds 24 and 25 were started to pass 480.
+build/signoff/drc_seedN``, N = 21 to 25). All passed, with no marker outside
+the rules that stock blocks break too (14 rules; seed 25 found markers in 15
+such rules, all not judged).
+
+Windows were counted by their place (``$PYTHON_EXE scripts/drc_windows.py
+build/signoff/betanzos build/signoff/drc_seed21 ...``): each window's GDS
+holds a horizontal and a vertical strip of the layers that cross it, and
+their overlap places the window in the die's 30 x 20 grid. Each draw gives 120 distinct windows,
+and the six draws together **300 of the 600** (four draws gave 259). The draws
+of nearby seeds overlap more than random draws would. The other 300 windows
+were not checked, and the target of 480 is not met. Counting distinct window
+files, as release 1.0.1's record did, gives 720 here, since each file carries
+its write time; that count was wrong, and ``runs/signoff-8.rst`` now says so.
 
 Run 12 (release)
 ----------------

@@ -148,6 +148,15 @@ of the 600. No marker lay outside the 14 rules that stock blocks break too
 The other 120 windows were not checked. Release 1.0's 357 windows do not count
 here, as the grid changed every window.
 
+**Correction (from release 1.1's draws, ``runs/signoff-10.rst``):** the count
+above is wrong. The window files carry their write time, so the same window
+drawn twice gives two distinct files, and 480 is only the number of files. On
+release 1.1's layout, six draws (seeds 21 to 25 and the record run's) gave 720
+files but 300 distinct windows, counted by each window's place in the 30 x 20
+grid. The number of distinct windows judged on release 1.0.1's layout is not
+known; its draws are gone, and by the same overlap it is near 260. Release
+1.0's count of 357 was made the same way and is likely too high as well.
+
 Release 1.1 on this grid
 ------------------------
 
