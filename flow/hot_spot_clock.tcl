@@ -1,6 +1,8 @@
-# Clock cells out of the hot spots
+# Clock cells out of the node hot spots
 # A clock buffer switches every cycle and draws several times the current of
-# a logic cell, so clustered clock buffers make the worst rail drop. Every
+# a logic cell, so clustered clock buffers make the worst rail drop. Window
+# regions get straps only (flow/hot_spot_grid.tcl): a window holds a lane's
+# gated trees, whose cells cannot leave it without long leaf wires. Every
 # legalization after the tree goes through legalize_outside_hot_spots. A
 # clock-net driver left inside a node hot-spot region moves to the nearest
 # row or site just outside it, with two sites of padding, and is legalized
@@ -15,7 +17,7 @@ set units [$block getDefUnits]
 set ::hot_spot_boxes {}
 foreach region $hot_spot_regions {
     lassign $region name rail kind x_low y_low x_high y_high instance
-    if {$instance ne ""} {
+    if {$kind ne "node"} {
         continue
     }
     lappend ::hot_spot_boxes [list $name [expr {round($x_low * $units)}] [expr {round($y_low * $units)}] \

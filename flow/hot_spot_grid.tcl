@@ -131,6 +131,7 @@ foreach net_name {VDD VSS} {
     set macro_pins [lsort -unique $macro_pins]
 
     # New straps
+    set core [$block getCoreArea]
     set added 0
     foreach region $hot_spot_regions {
         lassign $region name rail kind x_low y_low x_high y_high instance
@@ -152,6 +153,10 @@ foreach net_name {VDD VSS} {
         foreach strap $m5_straps {
             set x [expr {([lindex $strap 0] + [lindex $strap 1]) / 2 + $pitch / 2}]
             if {$x < $x_low || $x > $x_high} {
+                continue
+            }
+            # Only inside the core, where the M2 rails reach
+            if {$x - $width / 2 < [$core xMin] || $x + $width / 2 > [$core xMax]} {
                 continue
             }
 
@@ -177,8 +182,8 @@ foreach net_name {VDD VSS} {
                 if {$y < $low || $y > $high || $x < [lindex $rail 0] || $x > [lindex $rail 1]} {
                     continue
                 }
-                foreach name $stack_vias {
-                    place_via $wire $name $x $y
+                foreach via $stack_vias {
+                    place_via $wire $via $x $y
                 }
                 foreach pad $stack_pads {
                     lassign $pad layer left lower right upper shape

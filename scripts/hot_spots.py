@@ -31,8 +31,9 @@ def nodes_of(run, rail, supply):
     return names, xs, ys, 100.0 * ir_check.SCALE * drops / supply, on_rails
 
 
-def hot_windows(result, die):
-    """Windows above the hot threshold, as boxes in um with their means."""
+def hot_windows(result, die, threshold=WINDOW_HOT_PCT):
+    """Windows above a threshold, the hot one by default, as boxes in um with
+    their means."""
     tile_map = result["map"]
     rows, columns = tile_map.shape
     size = round(ir_check.WINDOW_UM / ir_check.TILE_UM)
@@ -48,7 +49,7 @@ def hot_windows(result, die):
             if not inside:
                 continue
             mean = (sums[y1, x1] - sums[y0, x1] - sums[y1, x0] + sums[y0, x0]) / inside
-            if mean > WINDOW_HOT_PCT:
+            if mean > threshold:
                 left, bottom = die[0] + x0 * ir_check.TILE_UM, die[1] + y0 * ir_check.TILE_UM
                 found.append((mean, (left, bottom, left + ir_check.WINDOW_UM, bottom + ir_check.WINDOW_UM)))
     return found
@@ -81,7 +82,7 @@ def nearest_bump(rail, x, y, die):
     return best
 
 
-def find_regions(run):
+def find_regions(run, margin=0.0):
     supply = ir_check.read_supply(run)
     die = ir_check.read_die(run)
     macros = {name.replace("\\", "") for copies in ir_check.read_macro_power(run).values() for _, name in copies}
@@ -89,9 +90,9 @@ def find_regions(run):
     for rail in ir_check.RAILS:
         names, xs, ys, percent, on_rails = nodes_of(run, rail, supply)
         result = ir_check.analyse_rail(run, rail, supply, die)
-        windows = hot_windows(result, die)
+        windows = hot_windows(result, die, WINDOW_HOT_PCT - margin)
         hot = np.flatnonzero(percent > NODE_HOT_PCT)
-        summary.append((rail, result, int(len(hot)), len(windows)))
+        summary.append((rail, result, int(len(hot)), sum(mean > WINDOW_HOT_PCT for mean, _ in windows)))
 
         # Node hot spots: clusters of hot nodes, with a margin
         for group in clusters([(xs[k], ys[k], k) for k in hot]):
@@ -103,7 +104,8 @@ def find_regions(run):
             regions.append({"rail": rail, "kind": "node", "box": (left, bottom, right, top), "instance": "",
                             "drop": float(percent[members].max()), "count": len(members)})
 
-        # Window hot spots: the macro whose node leads the window, or the window
+        # Window hot spots, and with a margin the windows just under the
+        # threshold: the macro whose node leads the window, or the window
         for mean, box in windows:
             inside = np.flatnonzero(on_rails & (xs >= box[0]) & (xs < box[2]) & (ys >= box[1]) & (ys < box[3]))
             leader = inside[np.argmax(percent[inside])]
@@ -168,11 +170,13 @@ def main():
     parser.add_argument("--write", type=Path, help="write the regions found as a Tcl list for the layout flow")
     parser.add_argument("--source", help="the run's name for the written file's header")
     parser.add_argument("--regions", type=Path, help="count clock cells inside the regions of an earlier run")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="also give regions to windows within this many percent under the hot threshold")
     parser.add_argument("--keep", action="store_true",
                         help="with --write and --regions, write the earlier regions too, after the new ones")
     args = parser.parse_args()
     try:
-        supply, die, regions, summary = find_regions(args.run)
+        supply, die, regions, summary = find_regions(args.run, args.margin)
         for index, region in enumerate(regions, 1):
             region["name"] = f"{region['rail'].lower()}_{region['kind']}_{index}"
         given = read_regions(args.regions) if args.regions else []
@@ -203,6 +207,8 @@ def main():
         print(f"{region['name']:<16} {region['rail']:<5} {region['kind']:<7} {region['drop']:>5.2f}% "
               f"{region['count']:>5} {box_text:<32} {area:>8.0f} {nearest_bump(region['rail'], *centre, die):>7.1f}  "
               f"{described}")
+    if args.margin:
+        print(f"regions include windows above {WINDOW_HOT_PCT - args.margin:.2f}% (a margin of {args.margin:.2f}%)")
     if not regions:
         print("no hot spot")
     if args.regions:
