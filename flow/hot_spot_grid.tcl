@@ -1,6 +1,7 @@
 # Hot-spot straps
-# Each hot-spot region, or the macro that it names, gets extra M5 straps of
-# both rails halfway between the grid's own pairs. The new straps take the grid's via stacks to every M2
+# Each hot-spot region found on the current grid (hot_spot_strap_regions), or
+# the macro that it names, gets extra M5 straps of both rails halfway between
+# the grid's own pairs. The new straps take the grid's via stacks to every M2
 # rail and M6 strap of their net that they cross, and a via to every M4
 # supply pin of a macro under them. Stacks and vias are copied from the
 # grid that pdngen built, so their sizes and cut spacing are the grid's.
@@ -135,6 +136,9 @@ foreach net_name {VDD VSS} {
     set added 0
     foreach region $hot_spot_regions {
         lassign $region name rail kind x_low y_low x_high y_high instance
+        if {$name ni $hot_spot_strap_regions} {
+            continue
+        }
         set x_low [expr {round($x_low * $units)}]
         set x_high [expr {round($x_high * $units)}]
         set y_low [expr {round($y_low * $units)}]

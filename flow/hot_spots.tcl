@@ -8,3 +8,6 @@ set hot_spot_regions {
     {vdd_node_1 VDD node 0.000 189.130 10.238 196.830 {}}
     {vdd_window_2 VDD window 55.000 0.000 80.000 25.000 {u_overlay.u_journal.u_macro}}
 }
+# Regions found on this run's grid, which get extra straps; regions kept
+# from an earlier grid keep only the clock-cell rule
+set hot_spot_strap_regions {vdd_window_1 vss_window_2 vss_window_3}

@@ -150,7 +150,7 @@ def read_regions(path):
     return regions
 
 
-def write_regions(path, source, regions):
+def write_regions(path, source, regions, found):
     lines = [
         f"# Hot-spot regions, written by scripts/hot_spots.py from the IR results of {source}.",
         "# name, rail, kind, box in um (x and y low, x and y high), and the macro whose",
@@ -161,6 +161,9 @@ def write_regions(path, source, regions):
         box = " ".join(f"{value:.3f}" for value in region["box"])
         lines.append(f"    {{{region['name']} {region['rail']} {region['kind']} {box} {{{region['instance']}}}}}")
     lines.append("}")
+    lines.append("# Regions found on this run's grid, which get extra straps; regions kept")
+    lines.append("# from an earlier grid keep only the clock-cell rule")
+    lines.append("set hot_spot_strap_regions {" + " ".join(region["name"] for region in found) + "}")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -226,7 +229,7 @@ def main():
                     kept["name"] += "_kept"
                 names.add(kept["name"])
                 written.append(kept)
-        write_regions(args.write, args.source or args.run, written)
+        write_regions(args.write, args.source or args.run, written, regions)
         print(f"regions written to {args.write}")
     return 0
 
