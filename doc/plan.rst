@@ -641,14 +641,27 @@ total                          141.1                97.64                about 6
 Each group matches its estimate to within about 0.2 mW a macro, so the
 gating works as planned, and the gate count (``make gate-count``) holds the
 clock edges to the schedule. The total misses the 80 mW target by about
-18 mW. Gating alone cannot meet it: the banks (clocked on every edge, read
-at edge 8 and written at edge 11) and the shadow copies (both copies of a lane
-open on every broadcast) take about 47 mW between them, and the rest of the
-block about 42 mW. Meeting 80 mW needs an RTL change beyond this release, such
-as writing a bank only when its compare result changed (which needs the
-change known one edge earlier, for the gate's enable) or opening only the
-shadow copy that a broadcast writes and reads, or a lower-power rest of the
-block.
+18 mW, and no finer gating of the macros can close it under this workload:
+
+* Every event of the full-rate part changes every lane's record. The bench
+  counts 400 events and 2,400 records in its 800 cycles (the sustained run's
+  log, ``400 events and 2400 records in 800 cycles``), so each bank read at
+  edge 8 is followed by a write of a changed word at edge 11. Writing a bank
+  only on a change would skip no write here.
+* Every event has a spread in every lane, so each lane writes the event's
+  side into one shadow copy and reads the other leg's opposite side from the
+  other. Both copies are used on every broadcast; opening only the copy that
+  is used skips nothing here either. (Release 1.1's records named these two
+  changes as the cure. That was wrong for this workload.)
+
+The macros' 55.2 mW is therefore the least that these macros draw at this
+access rate. Meeting 80 mW needs the rest of the block at 24.8 mW or less
+over the window, against 42.5 mW. Its largest parts on sign-off run 11's
+per-instance power are the lanes' registers (15.4 mW in 18,024 scan flops,
+mostly the 128- and 256-bit words of the read, move, compare, bank and
+forward stages, each loaded once an event) and the clock tree's buffers
+(10.7 mW). Taking a third off them is a change of the lane's pipeline, not of
+the clock gating, and lies outside release 1.1.
 
 The power virus sets the force-open bit, which opens every SRAM gate, so each
 macro is clocked on every edge of the force-open interval and draws its full
