@@ -45,7 +45,6 @@ foreach net_name {VDD VSS} {
     set m6_straps {}
     set stack {}
     set m5_m6_via ""
-    set macro_via ""
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
@@ -122,8 +121,7 @@ foreach net_name {VDD VSS} {
             foreach macro $macros {
                 lassign $macro left lower right upper
                 if {$x > $left && $x < $right && $y > $lower && $y < $upper} {
-                    set macro_via [via_name $box]
-                    lappend macro_pins [list $y $left $right]
+                    lappend macro_pins [list $y $left $right [via_name $box]]
                     break
                 }
             }
@@ -201,10 +199,14 @@ foreach net_name {VDD VSS} {
                     place_via $wire $m5_m6_via $x $y
                 }
             }
+            # Each pin takes the via that the grid put on it, half a micron or
+            # more inside the macro: its signal pins lie along one edge, and
+            # its supply pins stop short of it
+            set inset [expr {round(0.5 * $units)}]
             foreach pin $macro_pins {
-                lassign $pin y left right
-                if {$y >= $low && $y <= $high && $x > $left && $x < $right} {
-                    place_via $wire $macro_via $x $y
+                lassign $pin y left right via
+                if {$y >= $low && $y <= $high && $x > $left + $inset && $x < $right - $inset} {
+                    place_via $wire $via $x $y
                 }
             }
             incr added
