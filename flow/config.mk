@@ -43,7 +43,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/hot_spot_grid.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
@@ -80,7 +79,7 @@ export TIMING_SDC = $(SDC_FILE)
 # Global route
 # The kit has no antenna rules, so no antenna repair runs here or after the
 # detailed route.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed route
