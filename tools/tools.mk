@@ -60,7 +60,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
     flow/hot_spots.tcl flow/hot_spot_clock.tcl tools/repair_settings.tcl
 	$(FLOW_MAKE) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_pre.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_pre.tcl flow/global_route_pre.tcl \
+    flow/hot_spot_grid.tcl flow/hot_spots.tcl
 	$(FLOW_MAKE) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
