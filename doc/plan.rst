@@ -576,6 +576,8 @@ gave more congestion and 21 ps less setup after the tree, and was dropped.
 The hot-spot straps of release 1.0 are left out, since M5 would then take
 over 15% of its tracks in their regions; the clock cells still stay out of
 those regions. The figures of the new grid are in ``runs/signoff-8.rst``.
+Release 1.1.1 puts straps back in three small windows that release 1.1's
+layout found hot, or nearly so (section Hot spots).
 
 SRAM clock power
 ~~~~~~~~~~~~~~~~
@@ -718,6 +720,38 @@ once more with the region blocked and every other cell held in place. A clock
 cell still inside stops the stage. A plain legalization had put six of release
 1.0's moved cells back into the region's lower edge. The grid elsewhere, the
 bumps and the workload are unchanged.
+
+Release 1.1's layout, on release 1.0.1's denser grid, had no hot node but two
+hot windows (sign-off run 11): the south-east corner on VDD at 1.82%, over
+lane 5's gated clock trees and its bank, and the north-east corner on VSS at
+1.80%, over lane 3's. A third window, in the south-west corner on VSS, stood
+at 1.757%, just under the threshold. Both corners are 64 to 69 um from the
+nearest bump of their rail, and a trial that moved the clock cells out of
+them broke global routing. Release 1.1.1 clears them with straps alone:
+
+* ``scripts/hot_spots.py --margin 0.05`` writes a region for every window
+  above 1.71%, so that a window just under the threshold is covered too, and
+  lists the regions found on the current grid as
+  ``hot_spot_strap_regions``. Those of release 1.0, found on the grid that
+  release 1.0.1 replaced, keep only the clock-cell rule.
+* ``flow/hot_spot_grid.tcl`` adds an M5 pair halfway between the grid's
+  pairs in each such region, with its via stacks to the M2 rails and M6
+  straps, and a via to each macro supply pin that the strap crosses half a
+  micron or more inside the macro. The straps stop at the core's edge. M5
+  straps then take about 28% of the tracks in the three regions, against 14%
+  elsewhere.
+* The straps are added before global routing (``flow/global_route_pre.tcl``),
+  not with the grid. Added with the grid, they changed the placer's routing
+  estimate and with it the placement, and the tree built on that placement
+  put port registers up to 62 ps after the clock mean. Added before global
+  routing, they leave release 1.1's placement and tree as they were.
+* Window regions get no clock-cell move: a window holds a lane's gated
+  trees, whose cells could not leave it without long leaf wires.
+
+The sign-off's IR solver, run by hand on a copy of sign-off run 11's layout
+with the straps of the three regions added, gave 1.72% at the worst VDD window
+and 1.66% at the worst VSS window. The layout's own figures are in
+``runs/signoff-13.rst``.
 
 Sizes and margins
 -----------------
