@@ -144,21 +144,28 @@ scan-enable-timing:
 	head -n 4 $(PATHS_DIR)/scan_en_setup_SS.rpt $(PATHS_DIR)/scan_en_hold_FF.rpt
 
 # Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, and SDC
-# for each mode, on the sign-off's parasitics of the same layout
+# for each mode and corner, on the sign-off's parasitics of the same layout.
+# Each corner is written in a session of its own. The SDC is resolved at its
+# own corner too: its port budgets count from the register at that corner's
+# mean clock arrival, as the project's SDC does when a corner is timed alone.
 VIEWS_DIR := build/views
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# One corner of the views: $(call views_corner,ss,SS)
+views_corner = \
+	$(call corner_session,flow/views_sdc.tcl,$(2),LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef MODE_SDC=constraints/betanzos_func.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_func_$(1).sdc,$(VIEWS_DIR)/sdc_func_$(1).log) && \
+	$(call corner_session,flow/views_sdc.tcl,$(2),LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef MODE_SDC=constraints/betanzos_shift.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_shift_$(1).sdc,$(VIEWS_DIR)/sdc_shift_$(1).log) && \
+	sed '/^set_driving_cell/d' $(VIEWS_DIR)/betanzos_func_$(1).sdc > $(VIEWS_DIR)/model_$(1).sdc && \
+	$(call corner_session,flow/views.tcl,$(2),LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model_$(1).sdc VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/$(2).spef,$(VIEWS_DIR)/views_$(1).log) && \
+	rm $(VIEWS_DIR)/model_$(1).sdc
 
 .PHONY: views
 views: $(FINAL_DIR)/6_final.gds
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(VIEWS_DIR)/betanzos.gds
 	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/betanzos.v
-	$(call corner_session,flow/views_sdc.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef MODE_SDC=constraints/betanzos_func.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_func.sdc,$(VIEWS_DIR)/sdc_func.log)
-	$(call corner_session,flow/views_sdc.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef MODE_SDC=constraints/betanzos_shift.sdc VIEW_SDC=$(VIEWS_DIR)/betanzos_shift.sdc,$(VIEWS_DIR)/sdc_shift.log)
-	sed '/^set_driving_cell/d' $(VIEWS_DIR)/betanzos_func.sdc > $(VIEWS_DIR)/model.sdc
-	$(call corner_session,flow/views.tcl,SS,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=SS VIEWS_DIR=$(VIEWS_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/SS.spef,$(VIEWS_DIR)/views_ss.log)
-	$(call corner_session,flow/views.tcl,FF,LAYOUT_DB=$(FINAL_DIR)/6_final.odb VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_CORNER=FF VIEWS_DIR=$(VIEWS_DIR) VIEW_SPEF=$(SIGNOFF_PARASITICS)/FF.spef,$(VIEWS_DIR)/views_ff.log)
-	rm $(VIEWS_DIR)/model.sdc
+	$(call views_corner,ss,SS)
+	$(call views_corner,ff,FF)
 	! grep -l '^source\|/opt/' $(VIEWS_DIR)/*.sdc
 	ls -l $(VIEWS_DIR)
 
