@@ -147,7 +147,7 @@ VIEWS_TOLERANCE_PS := 10
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 
 # One corner of the top: $(call views_top,ss,SS)
-views_top = python3 scripts/views_check.py top-sdc $(VIEWS_CHECK_VIEWS)/betanzos_func.sdc \
+views_top = python3 scripts/views_check.py top-sdc $(VIEWS_CHECK_VIEWS)/betanzos_func_$(1).sdc \
         $(VIEWS_CHECK_VIEWS)/betanzos_$(1)_clocks.tsv -o $(VIEWS_CHECK_DIR)/top_$(1).sdc && \
     TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS_CHECK_VIEWS)/betanzos.lef VIEW_LIB=$(VIEWS_CHECK_VIEWS)/betanzos_$(1).lib \
         CELL_LIBS="$(wildcard $(KIT_LIBS)/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_2*.lib*)" TOP_NETLIST=tests/betanzos_pair.v \

@@ -127,16 +127,23 @@ view                        content and how it is made
 ``betanzos_ff.spef``        sign-off run of the same layout first. ASAP7 has one set
                             of extraction rules, so the two files give the same
                             parasitics
-``betanzos_func.sdc``       the functional mode, ``scan_en`` held at 0
-``betanzos_shift.sdc``      the scan shift mode, every clock at 100 MHz and
-                            ``scan_en`` timed as an input
+``betanzos_func_ss.sdc``    the functional mode, ``scan_en`` held at 0, at SS
+``betanzos_func_ff.sdc``    and at FF
+``betanzos_shift_ss.sdc``   the scan shift mode, every clock at 100 MHz and
+``betanzos_shift_ff.sdc``   ``scan_en`` timed as an input, at SS and at FF
 ==========================  =========================================================
 
-The two SDC files are the project's constraints read on the final layout and
+The SDC files are the project's constraints read on the final layout and
 written back, so the port budgets, which count from the built tree's mean
 clock arrival, are resolved into plain ``set_input_delay`` and
 ``set_output_delay`` lines with a register clock pin as ``-reference_pin``.
-They source no other file. ``make views`` fails if one does.
+Each corner has its own, read in a session with that corner alone, because
+the register at the mean arrival differs between corners: on release 1.1.1's
+layout the SS mean's register is about 10 ps early of the FF mean's at FF, and with
+the SS file read at FF the views check found the outputs' hold 12.2 ps
+better at the top than in the block. Read each corner's SDC with that
+corner's model and ``_clocks.tsv`` file. They source no other file. ``make
+views`` fails if one does.
 
 Reading the views at the top
 ----------------------------
@@ -147,7 +154,7 @@ holds one cell, ``betanzos``, with setup and hold arcs on the inputs,
 clock-to-output arcs, the clocks' pulse widths and periods, and their
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-A budget counts from the clock at the register that the block's SDC names, and
+A budget counts from the clock at the register that the corner's SDC names, and
 that register sits inside the model. At the top we therefore count it from the
 copy's clock pin plus that register's latency from the corner's
 ``_clocks.tsv`` file. An input launches at the late latency for setup and at
@@ -239,7 +246,7 @@ What the views leave out:
   sign-off.
 * There is no TT model, and no model of the shift mode: the Liberty is
   written in the functional mode with ``scan_en`` held at 0. Shift timing at
-  the top needs the netlist, the SPEF and ``betanzos_shift.sdc``.
+  the top needs the netlist, the SPEF and the corner's ``betanzos_shift_*.sdc``.
 * The reset and scan ports carry bounds (``set_max_delay``), not budgets. The
   models have arcs on them, but the check does not compare them, and the
   model writer leaves out the bounds given with ``-to``, such as those on
