@@ -106,9 +106,12 @@ exit 2. ::
 ``scripts/hot_spots.py RUN`` is a report, not a check. It lists the hot spots
 of a sign-off run as the plan defines them (section Hot spots), with the
 nearest bump of the rail and the clock cells among each region's nodes, and
-with ``--write`` it writes the regions for the layout flow. With
+with ``--write`` it writes the regions for the layout flow; those it finds
+are listed for straps, and with ``--keep`` the regions of ``--regions`` are
+written after them for the clock-cell rule alone. ``--margin P`` also gives
+regions to windows up to P percent under the threshold. With
 ``--regions flow/hot_spots.tcl`` it counts the clock cells inside the regions
-that the flow cleared. It exits 2 when the run cannot be read, and 0
+of the flow. It exits 2 when the run cannot be read, and 0
 otherwise, whatever it finds.
 
 X after reset

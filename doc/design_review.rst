@@ -318,7 +318,11 @@ gives the figures in rows 6, 10, 11 and 20.
        touched on every edge (read at edge 8, written at edge 11), not half.
      - minor
      - Recounted: about 14 macros' worth of clock, about 54 mW of SRAM power,
-       about 63 mW sustained. The 80 mW target stands.
+       about 63 mW sustained. The 80 mW target stands. The 63 mW was wrong:
+       it took the rest of the block at its whole-run power, and over the
+       full-rate window the block draws 97.9 mW (release 1.1.1), the macros
+       55.2 mW of it, the least at this access rate (plan, section SRAM
+       clock power).
      - ``make gate-count`` (every group at the plan's share over the
        full-rate window, and no edge while idle), ``gate-count-case``, and the
        sustained power by macro group of sign-off run 10

@@ -16,7 +16,12 @@ the record run of release 1.0.1 on its denser grid, and run 24 is sign-off run 9
 run from a clean checkout. Runs 25 to 27 are release 1.1 on
 release 1.0.1's grid: sign-off run 10, a record run that failed the clock
 check on port registers, sign-off run 11, its record run, and sign-off run 12,
-its release run from a clean checkout. Run 16 reads the hand-off views of run 15's layout at a
+its release run from a clean checkout. Runs 28 to 31 are release 1.1.1,
+the hot windows of release 1.1 cleared by straps: run 28 the trial with the
+straps added with the grid, stopped after three ECO rounds, run 29 the flow
+with the straps added before global routing, run 30 sign-off run 13, its
+record run, and run 31 sign-off run 14, its release run from a clean
+checkout of 3694dd9. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool. 
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
@@ -49,9 +54,13 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 25   2e1dc30     sign-off       +14.0     0          +5.2      0         0      15,241      ``signoff-10.rst``
 26   149d41a     sign-off       +13.5     0          +5.8      0         0      15,048      ``signoff-10.rst``
 27   74c0fa7     sign-off       +13.5     0          +5.8      0         0      15,048      ``signoff-10.rst``
+28   d214f93     ECO            -55.5     n/a        +5.0      0         0      n/a         ``signoff-13.rst``
+29   191747f     ECO            +9.8      0          +4.8      0         0      n/a         ``signoff-13.rst``
+30   191747f     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
+31   3694dd9     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check
-``record`` compares with each later run. It was last written by sign-off run 11
-(run 26), release 1.1's record run on the virus window.
+``record`` compares with each later run. It was last written by sign-off run 13
+(run 30), release 1.1.1's record run on the virus window.
