@@ -20,8 +20,9 @@ its release run from a clean checkout. Runs 28 to 31 are release 1.1.1,
 the hot windows of release 1.1 cleared by straps: run 28 the trial with the
 straps added with the grid, stopped after three ECO rounds, run 29 the flow
 with the straps added before global routing, run 30 sign-off run 13, its
-record run, and run 31 sign-off run 14, its release run from a clean
-checkout of 3694dd9. Run 16 reads the hand-off views of run 15's layout at a
+record run, run 31 sign-off run 14, its release run from a clean
+checkout of 3694dd9, and run 32 sign-off run 15, the same on the head that
+adds the records and the views rule of each corner. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool. 
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
@@ -58,6 +59,7 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 29   191747f     ECO            +9.8      0          +4.8      0         0      n/a         ``signoff-13.rst``
 30   191747f     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
 31   3694dd9     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
+32   b93c7a9     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run

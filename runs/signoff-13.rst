@@ -201,6 +201,20 @@ finder (no hot spot). ``make flow-gate`` (setup +9.75 ps, hold +4.80 ps,
 no router marker) and ``make equivalence-final`` (equivalent, ``scan_en`` =
 0, 26 boxes) passed on run 13's build.
 
+Run 15 (release, head)
+----------------------
+
+The clean clone of run 14 was then fast-forwarded to b93c7a9, which adds the
+views rule of each corner, the counting script's ``--def`` and these
+records, and changes no flow input, and ran the same ``make signoff`` again.
+It rebuilt nothing before the sign-off, ended in ``SIGNOFF PASS betanzos: 29
+passed`` with ``lock`` (3 of 3) and ``record`` (18 of 18), with the same
+figures, and the project's checks passed (scan shift of 16 chains, the
+four-state check, the floorplan check, the IR script on both workloads, the
+window check of both). ``make views`` and ``make views-check`` in the same
+clone then passed, every group within 5.4 ps. ``.ci/run`` with an empty
+``HOME`` in a fresh clone of b93c7a9 passed in 927 s.
+
 Hand-off views
 --------------
 
@@ -244,10 +258,24 @@ build/signoff/drc_seed7 ...``)::
     windows with part of their area over a macro: 153 of 230 judged
     windows with all of their area over a macro: 61 of 236 judged
 
-**348 of 600, short of the 480 asked for.** Five draws gave 291 windows,
-eight 327 and eleven 348. The draws favour the windows that hold cells: all
-134 windows free of macros were judged within the first draws, while a window
+Six more draws ran after run 14 (N = 17, 404, 65537, 29, 777 and 314159),
+all passing with no judged marker::
+
+    build/signoff/drc_seed17: 120 files, 120 windows, 358 so far
+    build/signoff/drc_seed404: 120 files, 120 windows, 365 so far
+    build/signoff/drc_seed65537: 120 files, 120 windows, 374 so far
+    build/signoff/drc_seed29: 120 files, 120 windows, 382 so far
+    build/signoff/drc_seed777: 120 files, 120 windows, 387 so far
+    build/signoff/drc_seed314159: 120 files, 120 windows, 389 so far
+    389 of 600 windows judged, from 2040 window files
+    windows with none of their area over a macro: 134 of 134 judged
+    windows with part of their area over a macro: 169 of 230 judged
+    windows with all of their area over a macro: 86 of 236 judged
+
+**389 of 600, short of the 480 asked for.** Five draws gave 291 windows,
+eight 327, eleven 348, fourteen 374 and seventeen 389. The draws favour the
+windows that hold cells: all 134 windows free of macros were judged within the first draws, while a window
 wholly over a macro, which holds only the grid's straps and vias and the
 macro's pins, comes up rarely. Release 1.1's layout showed the same (nine
-draws, 331 windows: 134 of 134, 146 of 230 and 51 of 236). The other 252
-windows were not checked.
+draws, 331 windows: 134 of 134, 146 of 230 and 51 of 236). The other 211
+windows of release 1.1.1's layout were not checked.
