@@ -2,7 +2,8 @@
 """Counts the distinct DRC windows that sign-off runs judged.
 
 Each argument is a sign-off run folder with a drc/ folder of window*.gds
-files. A window's GDS holds a horizontal and a vertical strip of the layers
+files, or of the same files compressed (window*.gds.gz), as kept for the
+record to save disk. A window's GDS holds a horizontal and a vertical strip of the layers
 that cross it (rails and straps); their overlap places the window in the
 die's 30 x 20 grid. The same window drawn twice gives two distinct files,
 since each carries its write time, so files are not counted.
@@ -95,7 +96,7 @@ def main():
     windows = set()
     files = 0
     for folder in arguments:
-        paths = sorted(glob.glob(f"{folder}/drc/window*.gds"))
+        paths = sorted(glob.glob(f"{folder}/drc/window*.gds") + glob.glob(f"{folder}/drc/window*.gds.gz"))
         if not paths:
             print(f"DRC WINDOWS CANNOT RUN: no window files in {folder}/drc")
             return 2
