@@ -97,6 +97,26 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds flow/eco.tcl flow/hot_sp
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
+# Hold ECO at the scan stitches, on the ECO layout and the sign-off's
+# parasitics of it (a trial stage; the sign-off's files still name the ECO
+# layout). HOLD_TARGET in ps.
+HOLD_RESULTS := $(FLOW_WORK)/results/asap7/betanzos/hold
+HOLD_TARGET ?= 10
+
+HOLD_SETUP_KEEP ?= 60
+
+$(HOLD_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds flow/hold_eco.tcl flow/hold_setup.tcl flow/route_pre.tcl
+	mkdir -p $(HOLD_RESULTS)
+	$(call corner_session,flow/hold_setup.tcl,SS,LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_PARASITICS)/SS.spef TIMING_SDC=constraints/betanzos_func.sdc HOLD_SETUP_KEEP=$(HOLD_SETUP_KEEP) HOLD_SETUP_LIST=$(HOLD_RESULTS)/setup_critical.tsv,$(HOLD_RESULTS)/hold_setup.log)
+	$(FLOW_MAKE) FLOW_VARIANT=hold run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold \
+	    ECO_FROM=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_final.sdc \
+	    HOLD_SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/FF.spef HOLD_TARGET=$(HOLD_TARGET) \
+	    HOLD_SETUP_LIST=$(HOLD_RESULTS)/setup_critical.tsv TIMING_SDC=$(CURDIR)/constraints/betanzos_func.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=hold do-6_report do-gds
+
+.PHONY: hold-eco
+hold-eco: $(HOLD_RESULTS)/6_final.gds
+
 $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
 	test -f $@
 
