@@ -22,7 +22,11 @@ straps added with the grid, stopped after three ECO rounds, run 29 the flow
 with the straps added before global routing, run 30 sign-off run 13, its
 record run, run 31 sign-off run 14, its release run from a clean
 checkout of 3694dd9, and run 32 sign-off run 15, the same on the head that
-adds the records and the views rule of each corner. Run 16 reads the hand-off views of run 15's layout at a
+adds the records and the views rule of each corner. Run 33 is the sign-off's
+slack check on release 1.0.1's layout built again from 8f46edc, for its DRC
+draws and views, and run 34 the views check of that layout with the head's
+views rule. Run 35 is the sign-off's timing of a hold ECO tried on release
+1.1.1's layout and not released. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool. 
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
@@ -60,6 +64,9 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 30   191747f     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
 31   3694dd9     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
 32   b93c7a9     sign-off       +14.8     0          +4.9      0         0      15,159      ``signoff-13.rst``
+33   8f46edc     sign-off       +5.3      0          +6.8      n/a       n/a    n/a         ``signoff-9.rst``
+34   1c1d283     views check    +9.8      0          +9.0      n/a       n/a    n/a         ``signoff-9.rst``
+35   1c1d283     hold ECO       +14.7     0          +9.9      n/a       0      n/a         ``hold-eco.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
