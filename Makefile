@@ -22,6 +22,7 @@ help:
 	@echo "make gate-count  SRAM clock edges in the sustained run against the access schedule"
 	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
 	@echo "make views       hand-off views;  make views-check  the views read at a top of two copies"
+	@echo "make hold-eco    hold ECO trial on the routed layout, after a sign-off run (runs/hold-eco.rst)"
 
 # Function checks
 bench:
