@@ -279,3 +279,66 @@ wholly over a macro, which holds only the grid's straps and vias and the
 macro's pins, comes up rarely. Release 1.1's layout showed the same (nine
 draws, 331 windows: 134 of 134, 146 of 230 and 51 of 236). The other 211
 windows of release 1.1.1's layout were not checked.
+
+More draws after run 15
+-----------------------
+
+Forty-one more draws ran on the same layout in the build of run 13, seven at
+a time at two threads each (N = 2, 5, 13, 19, 23, 31, 37, 41, 43, 47, 53, 59,
+61, 67, 71, 73, 79, 83, 89, 97, 103, 107, 109, 113, 127, 131, 137, 139, 149,
+151, 157, 163, 167, 173, 179, 181, 191, 193, 197, 199 and 211). Each passed,
+with no marker outside the rules that stock blocks break too. Their window
+files are kept compressed. Counted with every draw, in the order in which
+they ended (the first 17 lines, the draws above, are left out here)::
+
+    build/signoff/drc_seed5: 120 files, 120 windows, 394 so far
+    build/signoff/drc_seed31: 120 files, 120 windows, 397 so far
+    build/signoff/drc_seed23: 120 files, 120 windows, 400 so far
+    build/signoff/drc_seed2: 120 files, 120 windows, 406 so far
+    build/signoff/drc_seed37: 120 files, 120 windows, 412 so far
+    build/signoff/drc_seed19: 120 files, 120 windows, 413 so far
+    build/signoff/drc_seed13: 120 files, 120 windows, 418 so far
+    build/signoff/drc_seed41: 120 files, 120 windows, 421 so far
+    build/signoff/drc_seed47: 120 files, 120 windows, 423 so far
+    build/signoff/drc_seed43: 120 files, 120 windows, 426 so far
+    build/signoff/drc_seed61: 120 files, 120 windows, 430 so far
+    build/signoff/drc_seed53: 120 files, 120 windows, 430 so far
+    build/signoff/drc_seed59: 120 files, 120 windows, 432 so far
+    build/signoff/drc_seed67: 120 files, 120 windows, 435 so far
+    build/signoff/drc_seed73: 120 files, 120 windows, 435 so far
+    build/signoff/drc_seed71: 120 files, 120 windows, 437 so far
+    build/signoff/drc_seed79: 120 files, 120 windows, 439 so far
+    build/signoff/drc_seed103: 120 files, 120 windows, 445 so far
+    build/signoff/drc_seed107: 120 files, 120 windows, 447 so far
+    build/signoff/drc_seed109: 120 files, 120 windows, 448 so far
+    build/signoff/drc_seed113: 120 files, 120 windows, 453 so far
+    build/signoff/drc_seed127: 120 files, 120 windows, 455 so far
+    build/signoff/drc_seed131: 120 files, 120 windows, 456 so far
+    build/signoff/drc_seed83: 120 files, 120 windows, 460 so far
+    build/signoff/drc_seed139: 120 files, 120 windows, 462 so far
+    build/signoff/drc_seed137: 120 files, 120 windows, 464 so far
+    build/signoff/drc_seed149: 120 files, 120 windows, 467 so far
+    build/signoff/drc_seed151: 120 files, 120 windows, 469 so far
+    build/signoff/drc_seed157: 120 files, 120 windows, 471 so far
+    build/signoff/drc_seed163: 120 files, 120 windows, 474 so far
+    build/signoff/drc_seed89: 120 files, 120 windows, 477 so far
+    build/signoff/drc_seed167: 120 files, 120 windows, 481 so far
+    build/signoff/drc_seed173: 120 files, 120 windows, 482 so far
+    build/signoff/drc_seed179: 120 files, 120 windows, 483 so far
+    build/signoff/drc_seed181: 120 files, 120 windows, 486 so far
+    build/signoff/drc_seed193: 120 files, 120 windows, 488 so far
+    build/signoff/drc_seed191: 120 files, 120 windows, 490 so far
+    build/signoff/drc_seed197: 120 files, 120 windows, 493 so far
+    build/signoff/drc_seed97: 120 files, 120 windows, 496 so far
+    build/signoff/drc_seed199: 120 files, 120 windows, 498 so far
+    build/signoff/drc_seed211: 120 files, 120 windows, 500 so far
+    500 of 600 windows judged, from 6960 window files
+    windows with none of their area over a macro: 134 of 134 judged
+    windows with part of their area over a macro: 213 of 230 judged
+    windows with all of their area over a macro: 153 of 236 judged
+
+**500 of 600, over the 480 asked for.** The count rose by about two windows
+a draw towards the end, nearly all of them windows over a macro. The feed of
+new draws stopped once the draws under way were certain to pass 480; six
+more had started by then, and were let finish. The other 100 windows (17 partly and 83 wholly
+over a macro) were not checked.
