@@ -14,7 +14,9 @@ Ports
 
 Every input is registered at the boundary and every output comes from a
 register. A transfer on a valid/ready port completes on a rising edge at which
-both valid and ready are high.
+both valid and ready are high. Once valid is high, it and its data hold until
+the transfer or a core reset. The block keeps this on ``imp_*`` and requires it
+of the sources of ``md_*``, ``oe_*`` and ``ack_*``.
 
 =====================  ====  =============  ========  =========================================
 port                   dir   width          clock     use
@@ -187,8 +189,9 @@ outside the signed 32-bit range is replaced by the nearest limit and sets bit
 143. For example, bid(A) of (100, 10), (99, 30) and ask(B) of (40, 25), (41, 50)
 give the implied bid (60, 10), (59, 15).
 
-When an event changes the shadow ladder of leg L on side S, every lane whose
-entry for L is valid recomputes one side of its spread. For the buy leg that is
+Every market update, own order, acknowledge and reject of leg L on side S that
+is issued makes every lane whose entry for L is valid recompute one side of its
+spread, whether or not it changed the shadow ladder. For the buy leg that is
 side S, and for the sell leg it is the opposite side. The lane compares the new
 ladder with the ladder that it last sent for that spread and side (both empty
 after reset) and sends a record only when they differ. A lane sends at most one
@@ -289,8 +292,9 @@ holds it. Otherwise it leaves with bit 7 set and bit 6 clear.
 
 Commands 1 to 4 are taken when the node's held register is idle and the core
 is live (out of reset, with its clearing sweep done). A taken frame leaves with
-bit 7 set. The held register stays busy until the core has carried out the
-command and, for commands 2 and 4, the read data is held at the node. A frame
+bit 7 set. A frame for this node leaves with bit 6 set only when it is a fetch
+that returns data. The held register stays busy until the core has carried out
+the command and, for commands 2 and 4, the read data is held at the node. A frame
 that is not taken leaves with bit 7 clear, and the host sends it again. Other
 commands are not taken. Read data replaces any that the node held. A lane
 number of ``LANES`` or more is taken and ignored: it is not issued, takes no
@@ -339,29 +343,31 @@ rising ``clk_core`` edge, at most three edges after ``rst_core_n`` falls, and
 change only on ``clk_core`` edges. A transfer that completes before they fall
 is accepted and then discarded with everything in the pipeline. While
 ``rst_core_n`` is low, and while the sweep that follows it clears every table
-(256 cycles), the readies and ``imp_valid`` stay low and the ring node takes no
-command. The sweep clears the books, the journal (every tag is free), the
-fan-out table, every lane's shadow copies and every lane's last sent ladders.
-The counters and the control register read 0. The host must then load the
+(256 cycles), the readies and ``imp_valid`` stay low. The ring node takes no
+command whose byte 1 it samples from the fourth ``clk_ring`` edge after
+``rst_core_n`` falls until it sees the core live again. One that it takes after
+the fall and before that edge is lost. The sweep clears the books, the journal
+(every tag is free), the fan-out table, every lane's shadow copies and every
+lane's last sent ladders. The counters and the control register read 0. The host must then load the
 fan-out table again.
 
 The readies rise at most 262 cycles after ``rst_core_n`` rises. A transfer in
 the first cycle in which a ready is high is processed as in normal operation.
 The ring node keeps running through a core reset. A command that it had passed
 to the core before the reset is lost and returns no read data. Read data that
-the node already held is kept. The node takes commands again once it sees the
-core live, up to three ``clk_ring`` cycles after the readies rise.
+the node already held is kept. The node takes commands again once it sees the core live, up to three
+``clk_ring`` cycles after the readies rise.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 ``ring_out_valid`` falls on a rising ``clk_ring`` edge at most three edges after
 ``rst_ring_n`` falls, and stays low while the reset is low. The node returns to
-idle and drops its held read data and any command that the core has not yet
-copied. The core keeps its tables, its traffic and any command that it has
-already copied, which it completes. The node leaves reset on the third rising
-``clk_ring`` edge after ``rst_ring_n`` rises, and passes and handles every byte
-sampled from the next edge on. It keeps sampling ``ring_in_valid`` while in
-reset, and treats the first valid byte after a cycle with ``ring_in_valid`` low
-as the start of a frame. A frame whose first byte is sampled on the fourth edge
+idle and drops its held read data. A command taken in a frame that the node
+passed whole before ``ring_out_valid`` fell is carried out, and any other is
+dropped. No read under way at the reset returns data. The core keeps its tables
+and its traffic. The node leaves reset on the third rising ``clk_ring`` edge
+after ``rst_ring_n`` rises, and passes and handles every byte sampled from that
+edge on. It keeps sampling ``ring_in_valid`` while in reset, and treats the first valid byte after a cycle with ``ring_in_valid`` low
+as the start of a frame. A frame whose first byte is sampled on the third edge
 after ``rst_ring_n`` rises is therefore handled as in normal operation.
