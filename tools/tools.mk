@@ -299,6 +299,19 @@ xcheck-case:
 	    XCHECK_DIR=build/xcheck_case
 	grep -q 'XCHECK FAIL' build/xcheck_case/xcheck.log
 
+# Core reset swept one clk_core cycle at a time over the completion of a
+# status read and a fan-out read on the ring, with and without held read data
+CORE_RESET_READ_DIR := build/core_reset_read
+
+.PHONY: core-reset-read
+core-reset-read: tb/core_reset_read_tb.sv $(RTL_FILES) $(XCHECK_MODELS)
+	rm -rf $(CORE_RESET_READ_DIR) && mkdir -p $(CORE_RESET_READ_DIR)
+	$(POPPY) sim --timescale 1ns/1ps --top core_reset_read_tb tb/core_reset_read_tb.sv $(XCHECK_MODELS) \
+	    $(RTL_FILES) +period_ns=0.7407 > $(CORE_RESET_READ_DIR)/core_reset_read.log 2>&1; \
+	    status=$$?; grep '^SWEEP\|^CORE RESET READ' $(CORE_RESET_READ_DIR)/core_reset_read.log \
+	    || tail -n 20 $(CORE_RESET_READ_DIR)/core_reset_read.log; \
+	    test $$status -eq 0 && test "$$(tail -n 1 $(CORE_RESET_READ_DIR)/core_reset_read.log)" = 'CORE RESET READ PASS'
+
 # Scan shift through every chain of the stitched netlist, on the kit's cell
 # models under LVT and SLVT names. The chain list that the stitching writes
 # beside the netlist gives each chain's expected length.
