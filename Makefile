@@ -19,6 +19,7 @@ help:
 	@echo "make early       early sign-off of constraints and taps on the placed design"
 	@echo "make model       Murphi models of the overlay protocol (outside CI)"
 	@echo "make xcheck      four-state check of the outputs after reset"
+	@echo "make core-reset-read  core reset swept over the end of a ring read"
 	@echo "make gate-count  SRAM clock edges in the sustained run against the access schedule"
 	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
 	@echo "make views       hand-off views;  make views-check  the views read at a top of two copies"
@@ -175,7 +176,7 @@ views-check-case:
 	grep -q '^FAIL  SS: LEF pins (1192) and netlist ports (1193) differ: 1 missing (md_data\[0\])' \
 	    build/views_check_case/report.txt
 
-ci: bench place early check-floorplan final check-floorplan-cts eco flow-gate equivalence-final xcheck
+ci: bench place early check-floorplan final check-floorplan-cts eco flow-gate equivalence-final xcheck core-reset-read
 
 # Whole sign-off: every stage from the netlist to the ECO's GDS, the sign-off
 # command, then the project's own checks on the same layout
@@ -190,6 +191,7 @@ signoff: eco
 	    echo $${PIPESTATUS[0]} > build/signoff.status
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv
 	$(MAKE) xcheck
+	$(MAKE) core-reset-read
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def
 	python3 scripts/ir_check.py $(SIGNOFF_OUT) build/ir_maps virus
 	$(MAKE) ir-sustained
