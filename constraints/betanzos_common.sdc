@@ -28,6 +28,8 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Core to ring crossing
 # The acknowledge and core_live go through two-flop synchronizers in the ring
 # node, and the result register is read only after the synchronized acknowledge.
+# The result has no reset, so it holds until the node has captured it, even
+# when a core reset clears the acknowledge first.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # No hold check between asynchronous clocks, as for the ring to core direction
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -9,8 +9,9 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
 # Scan enable
 # The layout flow reads this file with SCAN_EN_FREE set: a constant enable
-# would get no buffer tree there. The enable is then simply not timed, as in
-# both modes of the sign-off, where it is held.
+# would get no buffer tree there. The enable is then not timed in this mode.
+# The sign-off holds it at 0 in this mode and times it as an input in the
+# shift mode.
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
     # Functional mode runs with scan_en low
     set_case_analysis 0 [get_ports scan_en]

@@ -354,8 +354,10 @@ fan-out table again.
 The readies rise at most 262 cycles after ``rst_core_n`` rises. A transfer in
 the first cycle in which a ready is high is processed as in normal operation.
 The ring node keeps running through a core reset. A command that it had passed
-to the core before the reset is lost and returns no read data. Read data that
-the node already held is kept. The node takes commands again once it sees the core live, up to three
+to the core before the reset is lost and returns no read data, and read data
+that the node already held is kept. A read that the core had completed before
+the reset may instead return its own data, which then replaces the held data.
+The node takes commands again once it sees the core live, up to three
 ``clk_ring`` cycles after the readies rise.
 
 Ring reset alone

@@ -205,8 +205,14 @@ command out (control write and status read at once, a fan-out write when
 issued, a fan-out read when its result returns at edge 4) and raises the
 acknowledge with the result. The node captures the result on the synchronized
 acknowledge and drops the request, and the core then drops the acknowledge.
-Each side returns its half to idle while either side is in reset, and the node
-drops an outstanding command when the synchronized ``core_live_out`` falls.
+Each side returns its request or acknowledge to idle in its own reset, and the
+node drops an outstanding command when the synchronized ``core_live_out`` falls.
+The held register and the result have no reset, because the other side can
+still read them just after a reset. After a core reset clears the acknowledge,
+the node sees it and the core live for up to two more ``clk_ring`` edges and
+captures the result then. Each register changes only for a new command, which
+waits until the other side has let go of the last one, so it is stable
+whenever the other side reads it.
 
 The copy matters for a ring reset. The held register and the request change
 only on ``clk_ring`` edges, 5 ns apart, and the core copies within four

@@ -183,10 +183,12 @@ module ring_core_if #(
     end
 
     // Result and acknowledge
+    // The result has no reset. The ring node may capture it up to two of its
+    // own cycles after a core reset clears the acknowledge, so a reset must not
+    // change it under that capture. A new command is copied only after the node
+    // has seen the acknowledge low, so the result is stable whenever it is read.
     always @(posedge clk) begin
-        if (logic_rst)
-            ring_result <= 16'd0;
-        else if (state == DECODE && command_copy == STATUS_READ)
+        if (state == DECODE && command_copy == STATUS_READ)
             ring_result <= status_value;
         else if (state == DECODE && command_copy == FANOUT_READ && !lane_present)
             ring_result <= 16'd0;

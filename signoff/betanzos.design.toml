@@ -80,7 +80,7 @@ reason = "the held command is copied into the core only on the synchronized requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_core_if.ring_result"]
-reason = "the result is captured by the ring node only on the synchronized acknowledge, and holds while the acknowledge is high"
+reason = "the result is captured by the ring node only on the synchronized acknowledge, and has no reset, so it holds from the rise of the acknowledge until the node has captured it, a core reset included"
 
 [power]
 # Bump feed points, written by flow/power_sources.py from the die and the M9 straps of a DEF.
