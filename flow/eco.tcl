@@ -258,6 +258,59 @@ report_port_window "at the start"
 pull_port_registers
 report_port_window "after sizing"
 
+# Clock pin slew
+# The sign-off holds every register's clock pin to 60 ps of slew at TT. The
+# tree can still leave a leaf with one long arm: on the layout of commit
+# 8ba633e, leaf 58 reached 60 um west to two of lane 0's registers, which read
+# 65 ps there and 73 ps at SS. The ungated tree has only 38 leaves, and the
+# nearest other one was clocked 25 ps earlier, so the registers of such an arm
+# get a buffer of their own instead, fed from the same leaf net and placed at
+# their centre. The leaf then drives one pin at the arm's end, and the
+# registers are clocked one buffer delay later. Any clock pin of a register
+# over 60 ps at SS counts, since SS reads about 12% slower than TT here.
+set slew_limit 60.0
+set block [ord::get_db_block]
+set slow_clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$slew <= $slew_limit || (![string match *DFF* $master] && ![string match SDF* $master])} {
+        continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    set clock_iterm [$inst findITerm CLK]
+    dict lappend slow_clock_pins [[$clock_iterm getNet] getName] [list $inst $clock_iterm]
+    puts [format "Clock pin %s at %.1f ps of slew" [get_full_name $pin] $slew]
+}
+
+set arm_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set arm_buffers 0
+dict for {leaf members} $slow_clock_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign [[lindex $member 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $arm_master "clkbuf_arm_${arm_buffers}_clk_core"]
+    set net [odb::dbNet_create $block "clknet_arm_${arm_buffers}_clk_core"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $leaf]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    foreach member $members {
+        set clock_iterm [lindex $member 1]
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+    }
+    incr arm_buffers
+    puts "Arm buffer [$buffer getName]: [llength $members] registers of $leaf"
+}
+puts "Arm buffers for clock pin slew: $arm_buffers"
+
 # Early launch
 # A register clocked late on a long branch of the tree can start many of the
 # last misses: on the release 1.1 layout u_sweep.sweep_busy, clocked 66 ps
@@ -439,6 +492,14 @@ proc measure_round {round} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
     puts [format "After round %d: setup %.2f ps, hold %.2f ps" $round $setup_slack $hold_slack]
+    set worst_slew 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match *DFF* $master] || [string match SDF* $master]} {
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+        }
+    }
+    puts [format "After round %d: register clock pins at most %.1f ps of slew" $round $worst_slew]
     set spread [report_port_window "after round $round"]
     # The sign-off allows 37 ps; 5 ps of it are kept for its own extraction
     return [list $setup_slack $hold_slack [expr {32.0 - $spread}]]
