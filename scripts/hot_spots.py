@@ -139,14 +139,20 @@ def clock_cells(run, supply, box):
 
 def read_regions(path):
     regions = []
+    strapped = set()
     for line in path.read_text().splitlines():
         match = re.match(r"\s*\{(\S+) (VDD|VSS) (node|window) (\S+) (\S+) (\S+) (\S+) \{(\S*)\}\}", line)
         if match:
             name, rail, kind, *box, instance = match.groups()
             regions.append({"name": name, "rail": rail, "kind": kind, "box": tuple(map(float, box)),
                             "instance": instance})
+        match = re.match(r"\s*set hot_spot_strap_regions \{(.*)\}", line)
+        if match:
+            strapped.update(match.group(1).split())
     if not regions:
         raise ir_check.CannotRun(f"{path} holds no region")
+    for region in regions:
+        region["strap"] = region["name"] in strapped
     return regions
 
 
@@ -161,8 +167,9 @@ def write_regions(path, source, regions, found):
         box = " ".join(f"{value:.3f}" for value in region["box"])
         lines.append(f"    {{{region['name']} {region['rail']} {region['kind']} {box} {{{region['instance']}}}}}")
     lines.append("}")
-    lines.append("# Regions found on this run's grid, which get extra straps; regions kept")
-    lines.append("# from an earlier grid keep only the clock-cell rule")
+    lines.append("# Regions that get extra straps: those found on this run and those kept from")
+    lines.append("# an earlier run on the same grid. Regions kept from an earlier grid keep only")
+    lines.append("# the clock-cell rule")
     lines.append("set hot_spot_strap_regions {" + " ".join(region["name"] for region in found) + "}")
     path.write_text("\n".join(lines) + "\n")
 
@@ -176,7 +183,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0,
                         help="also give regions to windows within this many percent under the hot threshold")
     parser.add_argument("--keep", action="store_true",
-                        help="with --write and --regions, write the earlier regions too, after the new ones")
+                        help="with --write and --regions, write the earlier regions too, after the new ones; "
+                             "those with straps keep them")
     args = parser.parse_args()
     try:
         supply, die, regions, summary = find_regions(args.run, args.margin)
@@ -221,6 +229,7 @@ def main():
             print(f"{region['name']:<16} {len(region['clock']):>3}  {' '.join(region['clock']) or '-'}")
     if args.write:
         written = list(regions)
+        strapped = list(regions)
         if args.keep:
             names = {region["name"] for region in regions}
             for region in given:
@@ -229,7 +238,9 @@ def main():
                     kept["name"] += "_kept"
                 names.add(kept["name"])
                 written.append(kept)
-        write_regions(args.write, args.source or args.run, written, regions)
+                if kept["strap"]:
+                    strapped.append(kept)
+        write_regions(args.write, args.source or args.run, written, strapped)
         print(f"regions written to {args.write}")
     return 0
 
