@@ -26,7 +26,11 @@ adds the records and the views rule of each corner. Run 33 is the sign-off's
 slack check on release 1.0.1's layout built again from 8f46edc, for its DRC
 draws and views, and run 34 the views check of that layout with the head's
 views rule. Run 35 is the sign-off's timing of a hold ECO tried on release
-1.1.1's layout and not released. Run 16 reads the hand-off views of run 15's layout at a
+1.1.1's layout and not released. Runs 36 to 38 are release 1.1.2, the
+ring's result register out of the core reset: run 36 is sign-off run 16 on
+commit 8ba633e, which failed the clock slew at TT, run 37 the ECO stage with
+the clock-arm buffers on run 36's routed layout, and run 38 sign-off run 17,
+its release run from a clean checkout of a6df570. Run 16 reads the hand-off views of run 15's layout at a
 top of two copies, with the least port-group slack there. Run 12 reads the worst paths of run 10's layout on the
 sign-off's parasitics in the layout tool. 
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
@@ -67,9 +71,15 @@ run  commit      stage          WNS (ps)  TNS (ps)   hold      overflow  DRC    
 33   8f46edc     sign-off       +5.3      0          +6.8      n/a       n/a    n/a         ``signoff-9.rst``
 34   1c1d283     views check    +9.8      0          +9.0      n/a       n/a    n/a         ``signoff-9.rst``
 35   1c1d283     hold ECO       +14.7     0          +9.9      n/a       0      n/a         ``hold-eco.rst``
+36   8ba633e     sign-off       +20.9     0          +7.5      0         0      14,857      ``signoff-16.rst``
+37   c0a2e69     ECO            +8.3      0          +8.1      0         0      n/a         ``signoff-16.rst``
+38   a6df570     sign-off       +19.9     0          +7.7      0         0      14,911      ``signoff-16.rst``
 ===  ==========  =============  ========  =========  ========  ========  =====  ==========  ==========================
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/betanzos.toml --record``) and holds the figures that its check
-``record`` compares with each later run. It was last written by sign-off run 13
-(run 30), release 1.1.1's record run on the virus window.
+``record`` compares with each later run. It was last written on release
+1.1.2's layout, by ``signoff run signoff/betanzos.toml --record --only
+bench,size,placement,routing,slack,power,exceptions`` on the build of sign-off
+run 17 (run 38), after that run had compared itself with release 1.1.1's
+figures. The figures written equal run 17's.
